@@ -11,6 +11,7 @@ RTL_DIR ?= rtl
 export LEVEL BUILD_DIR RTL_DIR
 
 # Tools, at most four threads each
+PYTHON_EXE ?= python3
 THREADS := 4
 export YOSYS_MAX_THREADS := $(THREADS)
 YOSYS := yosys -c
@@ -38,7 +39,7 @@ define stage
 	@echo "[$(LEVEL)] $(1): done in $$(cat $(or $(3),$(BUILD_DIR)/logs)/$(1).time) s"
 endef
 
-.PHONY: all synth floorplan pdn place ir views check_floorplan check_floorplan_fails flow_ci ci_flow clean_level
+.PHONY: all synth floorplan pdn place cts route eco finish gds ir views check_floorplan check_floorplan_fails flow_ci ci_flow clean_level
 
 all: place
 
@@ -60,6 +61,45 @@ $(BUILD_DIR)/2_pdn.odb: $(BUILD_DIR)/2_floorplan.odb flow/common/pdn.tcl $(SETTI
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_pdn.odb flow/common/place.tcl flow/common/scan_stitch.tcl $(SETTINGS) $(OPEN) $(LEVEL_SCRIPTS) $(SDC)
 	$(call stage,3_place,$(OPENROAD) flow/common/place.tcl)
 
+# Clock tree, with hold repaired at the slow and fast corners
+cts: $(BUILD_DIR)/4_cts.odb
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/common/cts.tcl $(SETTINGS) $(OPEN) $(LEVEL_SCRIPTS) $(SDC)
+	$(call stage,4_cts,env CORNERS="slow fast" $(OPENROAD) flow/common/cts.tcl)
+
+# Global and detailed routing, with filler
+route: $(BUILD_DIR)/5_route.odb
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/common/route.tcl $(SETTINGS) $(OPEN) $(SDC)
+	$(call stage,5_route,env CORNERS="slow fast" $(OPENROAD) flow/common/route.tcl)
+
+# Last timing repairs on the routed database, with the touched nets routed again
+eco: $(BUILD_DIR)/5_eco.odb
+$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb flow/common/eco.tcl $(SETTINGS) $(OPEN) $(SDC)
+	$(call stage,5_eco,env CORNERS="slow fast" $(OPENROAD) flow/common/eco.tcl)
+
+# Final database, netlist and parasitics
+finish: $(BUILD_DIR)/6_final.odb
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_eco.odb flow/common/finish.tcl $(SETTINGS) $(OPEN) $(SDC)
+	$(call stage,6_finish,env CORNERS="slow fast" $(OPENROAD) flow/common/finish.tcl)
+
+# GDS: the routed DEF streamed with the cells' layouts and those of the level's blocks
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_GDS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LR]_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds)
+BLOCK_GDS_vbw_top := build/vbw_slice/6_final.gds
+BLOCK_LEFS_vbw_top := $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(SLICE_DIR)/vbw_slice.lef
+# The counter SRAM's kit view has no layout, so its cell stays empty in the stream.
+GDS_ALLOW_EMPTY_vbw_top := fakeregfile_32x46
+gds: $(BUILD_DIR)/6_final.gds
+$(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(BUILD_DIR)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(abspath $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef) \
+	  $(abspath $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(BLOCK_LEFS_$(LEVEL))) \
+	  --reference-dir $(abspath $(BUILD_DIR))
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt $(BLOCK_GDS_$(LEVEL))
+	$(call stage,6_gds,env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY_$(LEVEL))' klayout -zz -rd design_name=$(LEVEL) \
+	  -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(CELL_GDS) $(BLOCK_GDS_$(LEVEL))" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
+
 # Constraints and timing of every mode on the placed design, apart from it so that a failure keeps the database
 $(BUILD_DIR)/3_place.modes: $(BUILD_DIR)/3_place.odb flow/common/check_mode.tcl $(SETTINGS) $(OPEN) $(SDC)
 	$(call stage,3_place_modes,bash -c 'for mode in $(MODES); do MODE=$$mode $(OPENROAD) flow/common/check_mode.tcl || exit 1; done')
@@ -71,7 +111,7 @@ ir: $(BUILD_DIR)/3_place.odb flow/$(LEVEL)/ir.tcl
 
 # Abstract and timing views for the parent level, one session a corner
 VIEWS_DIR ?= $(BUILD_DIR)/views
-VIEWS_SOURCE ?= 3_place
+VIEWS_SOURCE ?= 6_final
 CORNERS := slow fast typical
 export VIEWS_DIR VIEWS_SOURCE
 views: $(VIEWS_DIR)/$(LEVEL).lef $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).lib)

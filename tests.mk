@@ -6,8 +6,8 @@ test: signoff_function test-binning
 
 signoff_function:
 	@mkdir -p build
-	signoff run signoff/vbw_slice.toml --only lock,design,bench,mutants
-	signoff run signoff/vbw_top.toml --only lock,design,bench,mutants
+	signoff run signoff/vbw_slice.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/vbw_top.toml --only lock,design,bench,mutants,coverage
 
 # Binning unit test: latency, merges and the prefix pass from preloaded counts
 BINNING_RTL := rtl/vbw_pkg.sv rtl/vbw_clock_gate.sv rtl/vbw_counter_ram.sv $(wildcard rtl/vbw_binning*.sv) model/fakeregfile_32x46.sv tb/sim_cells.sv

@@ -10,9 +10,25 @@ source $platform_dir/liberty_suppressions.tcl
 foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-puts "Reading the $corner corner"
-foreach lib [concat $libs($corner) $macro_libs] {
-  read_liberty $lib
+# Read one corner, or several for a stage that repairs hold at the fast corner and setup at the slow one
+# A macro's Liberty names its corner as %C.
+set session_corners [list $corner]
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  set session_corners $::env(CORNERS)
+}
+if {[llength $session_corners] == 1} {
+  puts "Reading the $corner corner"
+  foreach lib [concat $libs($corner) [string map [list %C $corner] $macro_libs]] {
+    read_liberty $lib
+  }
+} else {
+  puts "Reading the corners $session_corners"
+  define_corners {*}$session_corners
+  foreach session_corner $session_corners {
+    foreach lib [concat $libs($session_corner) [string map [list %C $session_corner] $macro_libs]] {
+      read_liberty -corner $session_corner $lib
+    }
+  }
 }
 
 # Set up a linked design for one mode: barred cells, constraints and wire parasitics

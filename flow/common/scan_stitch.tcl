@@ -165,6 +165,12 @@ dict for {first second} $second_stages {
 }
 
 # Order each chain by nearest neighbour from its head, each synchronizer's second stage right after its first
+# A step to a flop on another clock net counts as longer by a penalty, so that a chain stays within a clock gate's
+# branch as long as it can. Neighbours on one branch share their last buffers, and their short QN to SI paths then
+# need no hold buffers.
+proc clock_net_of {flop} {
+  return [[[lindex $flop 2] findITerm CLK] getNet]
+}
 set orders {}
 for {set j 0} {$j < $scan_chains} {incr j} {
   lassign [lindex $starts $j] x y
@@ -178,12 +184,16 @@ for {set j 0} {$j < $scan_chains} {incr j} {
     }
   }
   set order {}
+  set clock_net ""
   while {[llength $remaining]} {
     set best 0
     set best_distance Inf
     set index 0
     foreach flop $remaining {
       set distance [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
+      if {[clock_net_of $flop] ne $clock_net} {
+        set distance [expr {$distance + $scan_clock_penalty}]
+      }
       if {$distance < $best_distance} {
         set best_distance $distance
         set best $index
@@ -199,6 +209,7 @@ for {set j 0} {$j < $scan_chains} {incr j} {
       lappend order $flop
     }
     lassign $flop x y
+    set clock_net [clock_net_of $flop]
   }
   if {[string match $scan_sync_first_stage [[lindex $order end 2] getName]]} {
     error "scan: chain $j ends on the synchronizer stage [[lindex $order end 2] getName]"

@@ -131,6 +131,7 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_sync_first_stage {*first_stage*}
 set scan_open_pins {*/SI}
+set scan_clock_penalty 10.0
 
 # Floorplan
 set tap_distance 25
@@ -147,6 +148,20 @@ set max_supply_layer M6
 set min_clock_routing_layer M4
 set routing_adjustment 0.25
 
+set routing_layer_adjustments {}
+
+# Filler, with decap first, and the cells that a netlist leaves out
+set filler_cells {
+  DECAPx10_ASAP7_75t_L
+  DECAPx6_ASAP7_75t_L
+  DECAPx4_ASAP7_75t_L
+  DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L
+  FILLER_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_L
+}
+set physical_cells [concat $filler_cells [list $tap_cell]]
+
 # Power grid
 set pdn_extra_scripts {}
 set m8_resistance 8.4e-3
@@ -159,8 +174,25 @@ set place_pad_right 0
 set place_max_displacement {500 300}
 set place_repair_sequence {unbuffer,sizeup,swap,buffer}
 
-# Views for the parent level, from the placed database until a routed one exists
-set views_source 3_place
+# Clock tree
+set cts_wire_layer M5
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set cts_ndr root_only
+set cts_pre_scripts {}
+set cts_post_scripts {}
+set setup_margin 0
+# Hold inside a block reads a few ps worse in flat timing than alone, so the block keeps a margin.
+set hold_margin 8
+
+# Repair on the routed database
+set eco_setup_margin 0
+set eco_hold_margin 5
+
+# Views for the parent level, from the final database
+set views_source 6_final
 if {[info exists ::env(VIEWS_SOURCE)] && $::env(VIEWS_SOURCE) ne ""} {
   set views_source $::env(VIEWS_SOURCE)
 }

@@ -8,7 +8,17 @@ set_dont_use $dont_use_cells
 puts "Reading $views_sdc"
 read_sdc $views_sdc
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+
+# Use the extracted parasitics of a routed database, and placement estimates before routing
+set spef $build_dir/$views_source.spef
+if {[file exists $spef]} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+  report_parasitic_annotation
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the view with the clock as built, without source latency
 set_clock_latency -source 0 [all_clocks]

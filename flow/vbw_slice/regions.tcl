@@ -67,7 +67,7 @@ set column_pitch [expr {floor($core_width / $region_lanes / $site_width) * $site
 set column_width [expr {$column_pitch - $region_gap}]
 set lane_area_max [tcl::mathfunc::max {*}[dict values $lane_area]]
 set column_height [expr {ceil($lane_area_max / ($column_width * $region_density) / $row_height) * $row_height}]
-set band_height [expr {ceil($edge_area / ($core_width * $region_density) / $row_height) * $row_height}]
+set band_height [expr {ceil($edge_area / ($core_width * $region_edge_density) / $row_height) * $row_height}]
 set middle_area [expr {$core_width * ($core_height - $band_height - $column_height)}]
 set middle_density [expr {$rest_area / $middle_area}]
 puts [format "Regions: %d lane columns of %.3f x %.3f um for up to %.1f um2 each" \

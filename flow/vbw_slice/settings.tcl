@@ -47,7 +47,10 @@ set region_lane {u_buffer\.lane_column\[([0-9]+)\]\.u_lane/}
 set region_lanes 16
 set region_edge {u_queue/* u_walker/* u_flush/smp_*_reg}
 set region_type EXCLUSIVE
-set region_density 0.60
+# The lanes and the pin-edge blocks gain clock and hold buffers after placement, which join their regions: the first
+# clock tree took the columns from 60% to 70% and the band to 77%, while the middle stayed at 58%.
+set region_density 0.56
+set region_edge_density 0.52
 set region_gap 0.54
 set region_density_max 0.70
 
@@ -66,6 +69,10 @@ set scan_chains 4
 
 # Placement
 set place_density 0.62
+
+# Clock tree
+# Double spacing on the gated trees' roots crowded the lane columns, and global routing gave it up net by net.
+set cts_ndr none
 
 # Views for the top
 set views_sdc constraints/vbw_slice.views.sdc

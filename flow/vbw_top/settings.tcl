@@ -17,7 +17,7 @@ if {[info exists ::env(SLICE_DIR)] && $::env(SLICE_DIR) ne ""} {
   set slice_dir $::env(SLICE_DIR)
 }
 set macro_lefs [list $lef_dir/fakeregfile_32x46.lef $slice_dir/vbw_slice.lef]
-set macro_libs [list $lib_dir/fakeregfile_32x46.lib $slice_dir/vbw_slice_$corner.lib]
+set macro_libs [list $lib_dir/fakeregfile_32x46.lib $slice_dir/vbw_slice_%C.lib]
 
 # Synthesis
 # The slice is a hardened block. Binning, input, steering and BIST keep their hierarchy, so that their cells carry the
@@ -144,3 +144,9 @@ set ir_activity 0.2
 set ram_power_mw 2.0
 # The slice's power is an estimate until its own power run exists.
 set slice_power_mw 10.0
+
+# Clock tree: the counter SRAMs join the register tree
+set ram_master fakeregfile_32x46
+set ram_clock_pins {rclk wclk}
+set cts_pre_scripts {cts_detach_rams.tcl}
+set cts_post_scripts {cts_attach_rams.tcl}

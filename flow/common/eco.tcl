@@ -1,0 +1,116 @@
+# Timing repair on the routed database
+
+source flow/common/open.tcl
+set ::clock_tree_built 1
+load_design $build_dir/5_route.odb func
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $cts_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+foreach {layer adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Extract the routed wires and time them at both corners
+# The shift enable stays free, so that chain hold is judged with the functional paths.
+proc extract_and_report {label} {
+  global platform_dir session_corners build_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/5_eco.spef
+  foreach session_corner $session_corners {
+    read_spef -corner $session_corner $build_dir/5_eco.spef
+  }
+  puts "ECO: timing $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+unset_case_analysis [get_ports $scan_enable_port]
+extract_and_report "before repair"
+
+# Stop here when setup and hold are met with their margins
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+set setup_needed [expr {$setup_slack < [sta::time_ui_sta $eco_setup_margin]}]
+set hold_needed [expr {$hold_slack < [sta::time_ui_sta $eco_hold_margin]}]
+if {!$setup_needed && !$hold_needed} {
+  puts "ECO: nothing to repair"
+  set_case_analysis 0 [get_ports $scan_enable_port]
+  write_db $build_dir/5_eco.odb
+  exit
+}
+
+# Repair with the extracted wires, keeping placed cells where they are
+# Unchanged cells are locked around legalization, so that only new and resized cells move.
+set block [ord::get_db_block]
+set known [known_cells]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $filler_cells} {
+    lappend fillers $inst
+  }
+}
+foreach inst $fillers {
+  odb::dbInst_destroy $inst
+}
+global_route -start_incremental
+if {$setup_needed} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
+if {$hold_needed} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $known [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+adopt_new_cells $known
+detailed_placement -max_displacement $place_max_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net whose pins changed or moved, and route them again
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+}
+puts "ECO: rerouting $touched nets"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+filler_placement $filler_cells
+global_connect
+detailed_route \
+  -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer \
+  -output_drc $report_dir/eco_drc.rpt \
+  -verbose 1
+set violations [detailed_route_num_drvs]
+puts "ECO: detailed route left $violations violations"
+
+# Check and time the repaired design
+global_connect
+check_supplies 0
+check_placement -verbose
+write_db $build_dir/5_eco.odb
+extract_and_report "after repair"
+set_case_analysis 0 [get_ports $scan_enable_port]
+if {$violations > 0} {
+  error "the ECO's detailed routing left $violations violations, see $report_dir/eco_drc.rpt"
+}

@@ -1,0 +1,75 @@
+# Global and detailed routing
+
+source flow/common/open.tcl
+set ::clock_tree_built 1
+load_design $build_dir/4_cts.odb func
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $cts_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+foreach {layer adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally and stop on overflow
+global_route \
+  -congestion_iterations 100 \
+  -congestion_report_file $report_dir/route_congestion.rpt \
+  -verbose
+estimate_parasitics -global_routing
+puts "Global route timing"
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair what the routed wires changed, then route those nets again
+# The shift enable stays free here too, so that chain hold is repaired with the rest.
+unset_case_analysis [get_ports $scan_enable_port]
+set known [known_cells]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+adopt_new_cells $known
+detailed_placement -max_displacement $place_max_displacement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+set_case_analysis 0 [get_ports $scan_enable_port]
+estimate_parasitics -global_routing
+puts "Global route timing after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+set timing_report $report_dir/global_route_timing.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} > $timing_report
+report_checks -path_delay min -group_path_count 5 >> $timing_report
+report_worst_slack -max >> $timing_report
+report_worst_slack -min >> $timing_report
+report_tns >> $timing_report
+write_db $build_dir/5_global_route.odb
+write_guides $build_dir/5_global_route.guide
+
+# Fill the rows before detailed routing, so that the router sees the final cells
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Route in detail
+set_thread_count $threads
+detailed_route \
+  -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer \
+  -output_drc $report_dir/route_drc.rpt \
+  -output_maze $report_dir/route_maze.log \
+  -save_guide_updates \
+  -verbose 1
+check_antennas -report_file $report_dir/route_antenna.txt
+
+# Check and report the routed design
+global_connect
+check_supplies 0
+check_macros
+set violations [detailed_route_num_drvs]
+puts "Detailed route: $violations violations"
+write_db $build_dir/5_route.odb
+if {$violations > 0} {
+  error "detailed routing left $violations violations, see $report_dir/route_drc.rpt"
+}

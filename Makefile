@@ -39,7 +39,7 @@ define stage
 	@echo "[$(LEVEL)] $(1): done in $$(cat $(or $(3),$(BUILD_DIR)/logs)/$(1).time) s"
 endef
 
-.PHONY: all synth floorplan pdn place cts route eco finish gds ir views check_floorplan check_floorplan_fails flow_ci ci_flow clean_level
+.PHONY: all synth floorplan pdn place cts global_route route eco finish gds ir views check_floorplan check_floorplan_fails flow_ci ci_flow clean_level
 
 all: place
 
@@ -66,10 +66,14 @@ cts: $(BUILD_DIR)/4_cts.odb
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/common/cts.tcl $(SETTINGS) $(OPEN) $(LEVEL_SCRIPTS) $(SDC)
 	$(call stage,4_cts,env CORNERS="slow fast" $(OPENROAD) flow/common/cts.tcl)
 
-# Global and detailed routing, with filler
+# Global routing with timing repair, then filler and detailed routing
+global_route: $(BUILD_DIR)/5_global_route.odb
+$(BUILD_DIR)/5_global_route.odb: $(BUILD_DIR)/4_cts.odb flow/common/global_route.tcl $(SETTINGS) $(OPEN) $(SDC)
+	$(call stage,5_global_route,env CORNERS="slow fast" $(OPENROAD) flow/common/global_route.tcl)
+
 route: $(BUILD_DIR)/5_route.odb
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/common/route.tcl $(SETTINGS) $(OPEN) $(SDC)
-	$(call stage,5_route,env CORNERS="slow fast" $(OPENROAD) flow/common/route.tcl)
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_global_route.odb flow/common/detail_route.tcl $(SETTINGS) $(OPEN) $(SDC)
+	$(call stage,5_route,env CORNERS="slow fast" $(OPENROAD) flow/common/detail_route.tcl)
 
 # Last timing repairs on the routed database, with the touched nets routed again
 eco: $(BUILD_DIR)/5_eco.odb

@@ -71,7 +71,6 @@ module vbw_binning_control
   logic [BANKS-1:0][COUNT_BITS-1:0]        counts;
   logic                                    prefix_valid;
   logic [RAM_ADDR_BITS-1:0]                prefix_address;
-  logic [BANKS-1:0][1:0][BASE_BITS-1:0]    part_words;
   logic [BANKS-1:0][PART_BITS-1:0]         part_next;
   logic [1:0][BASE_BITS-1:0]               total_words;
   logic [BANKS-1:0][PART_BITS-1:0]         part;
@@ -179,16 +178,17 @@ module vbw_binning_control
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       int first;
+      logic [1:0][BASE_BITS-1:0] words;
       first = b < HALF ? 0 : HALF;
-      part_words[b][0] = BASE_BITS'(counts[first]);
-      part_words[b][1] = b > first ? BASE_BITS'(counts[first + 1]) : '0;
+      words[0] = BASE_BITS'(counts[first]);
+      words[1] = b > first ? BASE_BITS'(counts[first + 1]) : '0;
       if (b >= first + 2) begin
-        part_words[b] = carry_save(part_words[b][0], part_words[b][1], BASE_BITS'(counts[first + 2]));
+        words = carry_save(words[0], words[1], BASE_BITS'(counts[first + 2]));
       end
       if (b >= first + 3) begin
-        part_words[b] = carry_save(part_words[b][0], part_words[b][1], BASE_BITS'(counts[first + 3]));
+        words = carry_save(words[0], words[1], BASE_BITS'(counts[first + 3]));
       end
-      part_next[b] = PART_BITS'(part_words[b][0] + part_words[b][1]);
+      part_next[b] = PART_BITS'(words[0] + words[1]);
     end
   end
 

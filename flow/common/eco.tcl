@@ -97,8 +97,6 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 filler_placement $filler_cells
 global_connect
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
   -output_drc $report_dir/eco_drc.rpt \
   -verbose 1
 set violations [detailed_route_num_drvs]

@@ -150,15 +150,12 @@ set routing_adjustment 0.25
 
 set routing_layer_adjustments {}
 
-# Filler, with decap first, and the cells that a netlist leaves out
-set filler_cells {
-  DECAPx10_ASAP7_75t_L
-  DECAPx6_ASAP7_75t_L
-  DECAPx4_ASAP7_75t_L
-  DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L
-  FILLER_ASAP7_75t_L
-  FILLERxp5_ASAP7_75t_L
+# Filler, with decap first, in every flavor, since a gap takes the filler of its neighbours' implant
+set filler_cells {}
+foreach flavor $vt_flavors {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${master}_ASAP7_75t_$flavor
+  }
 }
 set physical_cells [concat $filler_cells [list $tap_cell]]
 

@@ -9,11 +9,14 @@ puts "Reading $views_sdc"
 read_sdc $views_sdc
 source $platform_dir/setRC.tcl
 
+# Time the clock as built once a tree exists
+if {[llength [get_cells -quiet clkbuf_*]]} {
+  set_propagated_clock [all_clocks]
+}
+
 # Use the extracted parasitics of a routed database, and placement estimates before routing
 set spef $build_dir/$views_source.spef
 if {[file exists $spef]} {
-  set ::clock_tree_built 1
-  set_propagated_clock [all_clocks]
   read_spef $spef
   report_parasitic_annotation
 } else {

@@ -9,7 +9,7 @@ proc tree_leaves {net} {
     foreach current $nets {
       set registers 0
       foreach iterm [$current getITerms] {
-        if {![$iterm isInputSignal] && ![$iterm isClock]} {
+        if {![$iterm isInputSignal]} {
           continue
         }
         set inst [$iterm getInst]

@@ -1,4 +1,4 @@
-# Global and detailed routing
+# Global routing
 
 source flow/common/open.tcl
 set ::clock_tree_built 1
@@ -47,29 +47,3 @@ report_tns >> $timing_report
 write_db $build_dir/5_global_route.odb
 write_guides $build_dir/5_global_route.guide
 
-# Fill the rows before detailed routing, so that the router sees the final cells
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
-# Route in detail
-set_thread_count $threads
-detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
-  -output_drc $report_dir/route_drc.rpt \
-  -output_maze $report_dir/route_maze.log \
-  -save_guide_updates \
-  -verbose 1
-check_antennas -report_file $report_dir/route_antenna.txt
-
-# Check and report the routed design
-global_connect
-check_supplies 0
-check_macros
-set violations [detailed_route_num_drvs]
-puts "Detailed route: $violations violations"
-write_db $build_dir/5_route.odb
-if {$violations > 0} {
-  error "detailed routing left $violations violations, see $report_dir/route_drc.rpt"
-}

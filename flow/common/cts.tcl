@@ -16,7 +16,11 @@ foreach script $cts_pre_scripts {
 
 # Build the tree with buffers of the primary flavor
 set known [known_cells]
-clock_tree_synthesis \
+set cts_options {}
+if {!$cts_insertion_delay} {
+  lappend cts_options -no_insertion_delay
+}
+clock_tree_synthesis {*}$cts_options \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
   -sink_clustering_enable \
@@ -29,6 +33,7 @@ foreach script $cts_post_scripts {
 }
 adopt_new_cells $known
 detailed_placement -max_displacement $place_max_displacement
+write_db $build_dir/4_cts_tree.odb
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1

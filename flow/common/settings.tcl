@@ -178,6 +178,8 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set cts_ndr root_only
+# Balance macros by the insertion delay that their views state
+set cts_insertion_delay 1
 set cts_pre_scripts {}
 set cts_post_scripts {}
 set setup_margin 0

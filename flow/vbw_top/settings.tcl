@@ -149,4 +149,11 @@ set slice_power_mw 10.0
 set ram_master fakeregfile_32x46
 set ram_clock_pins {rclk wclk}
 set cts_pre_scripts {cts_detach_rams.tcl}
-set cts_post_scripts {cts_attach_rams.tcl}
+set cts_post_scripts {cts_slice_clocks.tcl cts_attach_rams.tcl}
+
+# Clock tree: the slices are clocked from the mux by a buffer of their own, and the tree builder balances the top's
+# registers alone; a delay chain then brings them level with the slices' registers.
+set cts_insertion_delay 0
+set slice_clock_buffer BUFx12_ASAP7_75t_L
+set slice_clock_delay BUFx12_ASAP7_75t_L
+set slice_clock_delay_max 24

@@ -1,0 +1,172 @@
+# Slice clocks ahead of the top's registers
+
+# The slices' registers lie a whole slice tree behind their clock pins, so each pair of slices is clocked from its
+# group's mux by a buffer of its own, and the top's registers of the group wait behind a chain of delay buffers until
+# they are level with the slices' registers at the slow corner.
+source $level_dir/scan_chains.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set buffer_master [$db findMaster $slice_clock_buffer]
+set delay_master [$db findMaster $slice_clock_delay]
+
+# Read the slices' mean insertion delay at this corner from their view: midway between the earliest and the latest
+# register
+set view [open [string map [list %C $corner] [lindex $macro_libs 1]]]
+set text [read $view]
+close $view
+if {![regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> earliest] ||
+    ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> latest]} {
+  error "cts: the slice view has no clock tree path"
+}
+set slice_insertion [expr {($earliest + $latest) / 2.0}]
+puts [format "CTS: slice insertion delay %.1f ps (%.1f to %.1f)" $slice_insertion $earliest $latest]
+
+# Find the latest rising arrival at a pin in ps
+proc rise_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    set time [sta::time_sta_ui [$path arrival]]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    error "cts: no clock arrives at [get_full_name $pin]"
+  }
+  return $latest
+}
+
+# Remove tree buffers that drive nothing, repeatedly, since the slices left some leaves empty
+proc remove_idle_buffers {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [llength [$output getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+          odb::dbNet_destroy $output
+        }
+        incr removed
+        set found 1
+      }
+    }
+  }
+  return $removed
+}
+
+# Give each group's slices their own buffer on the mux output
+set group_of_net {}
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "vbw_slice"} {
+    set pin [$inst findITerm $scan_block_clock]
+    dict lappend slices [clock_group [$pin getNet]] $pin
+  }
+}
+set roots {}
+foreach inst [$block getInsts] {
+  if {[regexp $scan_group_clock [string map {\\ ""} [$inst getName]] -> group]} {
+    dict set roots $group [[$inst findITerm Y] getNet]
+  }
+}
+dict for {group pins} $slices {
+  set root [dict get $roots $group]
+  set buffer [odb::dbInst_create $block $buffer_master "slice_clock_buffer_$group"]
+  set net [odb::dbNet_create $block "slice_clock_$group"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  set x 0
+  set y 0
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+    lassign [$pin getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+}
+puts "CTS: removed [remove_idle_buffers] tree buffers left without loads"
+
+# Delay each group's registers until their mean arrival reaches the slices' registers
+# The chain sits between the mux and the group's tree, so the slice buffer stays on the mux output. The first delay
+# buffer measures the step, and the rest of the chain follows from it.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [rise_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+proc add_delays {group root count} {
+  global block delay_master
+  lassign [[[$root getFirstOutput] getInst] getLocation] mux_x mux_y
+  for {set k 0} {$k < $count} {incr k} {
+    set index [incr ::delay_count($group)]
+    set delay [odb::dbInst_create $block $delay_master "slice_clock_delay_${group}_$index"]
+    set net [odb::dbNet_create $block "slice_clock_delayed_${group}_$index"]
+    $net setSigType CLOCK
+    foreach iterm [$root getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "slice_clock_buffer_$group"} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    [$delay findITerm A] connect $root
+    [$delay findITerm Y] connect $net
+    $delay setLocation $mux_x $mux_y
+    $delay setPlacementStatus PLACED
+  }
+}
+estimate_parasitics -placement
+set register_pins {}
+foreach register [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$register instance]]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    dict lappend register_pins [clock_group $net] $register
+  }
+}
+set targets {}
+set means {}
+dict for {group pins} $slices {
+  set slice_pin [get_pins "[[[lindex $pins 0] getInst] getName]/[[[lindex $pins 0] getMTerm] getName]"]
+  dict set targets $group [expr {[rise_arrival $slice_pin] + $slice_insertion}]
+  dict set means $group [mean_arrival [dict get $register_pins $group]]
+  set ::delay_count($group) 0
+  if {[dict get $means $group] < [dict get $targets $group]} {
+    add_delays $group [dict get $roots $group] 1
+  }
+}
+estimate_parasitics -placement
+dict for {group pins} $slices {
+  if {!$::delay_count($group)} {
+    continue
+  }
+  set mean [mean_arrival [dict get $register_pins $group]]
+  set step [expr {$mean - [dict get $means $group]}]
+  set more [expr {int(round(([dict get $targets $group] - $mean) / $step))}]
+  if {$more > 0} {
+    add_delays $group [dict get $roots $group] [expr {min($more, $slice_clock_delay_max - 1)}]
+  }
+}
+estimate_parasitics -placement
+dict for {group pins} $slices {
+  puts [format "CTS: group %s slices' registers at %.1f ps, top registers at %.1f ps after %d delay buffers" \
+    $group [dict get $targets $group] [mean_arrival [dict get $register_pins $group]] $::delay_count($group)]
+}

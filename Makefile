@@ -156,4 +156,4 @@ ci_flow:
 clean_level:
 	rm -rf $(BUILD_DIR)
 
-include tests.mk sims.mk reports.mk
+include tests.mk sims.mk reports.mk scan.mk signoff.mk

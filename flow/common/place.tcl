@@ -12,6 +12,12 @@ global_placement -timing_driven -density $place_density -pad_left $place_pad_lef
 # Stitch the scan chains by location
 source flow/common/scan_stitch.tcl
 
+# Buffer every port but the clocks
+# buffer_ports skips inputs under case analysis, so the functional case analysis of the test inputs is lifted meanwhile.
+unset_case_analysis [get_ports $test_case_ports]
+buffer_ports -inputs -outputs -buffer_cell [lindex $buffer_cell 0]
+set_case_analysis 0 [get_ports $test_case_ports]
+
 # Repair slew, capacitance and fanout with the primary flavor, then setup, then legalize
 # Only timing repair after the clock tree may use SLVT, so it stays barred here. The functional
 # case analysis makes the shift enable a constant, which repair skips, so it is lifted meanwhile.

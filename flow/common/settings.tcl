@@ -132,6 +132,7 @@ set scan_out_port scan_out
 set scan_sync_first_stage {*first_stage*}
 set scan_open_pins {*/SI}
 set scan_clock_penalty 10.0
+set test_case_ports {scan_en}
 
 # Floorplan
 set tap_distance 25

@@ -32,6 +32,7 @@ set scan_groups 4
 set scan_group_clock {^group\[([0-9]+)\]\.u_clock_mux\.u_mux$}
 set scan_group_ports {scan_clk0 scan_clk1 scan_clk2 scan_clk3}
 set scan_block_clock core_clk
+set test_case_ports {scan_en test_mode}
 
 # Slice chains that chain 4k + j passes, in order
 set scan_chain_blocks {}

@@ -77,7 +77,10 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_global_route.odb flow/common/detail_rou
 
 # Last timing repairs on the routed database, with the touched nets routed again
 eco: $(BUILD_DIR)/5_eco.odb
-$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb flow/common/eco.tcl $(SETTINGS) $(OPEN) $(SDC)
+$(BUILD_DIR)/5_route.spef: $(BUILD_DIR)/5_route.odb flow/common/extract.tcl $(SETTINGS) $(OPEN)
+	$(call stage,5_extract,env EXTRACT_STAGE=5_route $(OPENROAD) flow/common/extract.tcl)
+
+$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef flow/common/eco.tcl $(SETTINGS) $(OPEN) $(SDC)
 	$(call stage,5_eco,env CORNERS="slow fast" $(OPENROAD) flow/common/eco.tcl)
 
 # Final database, netlist and parasitics

@@ -20,6 +20,9 @@ set cts_options {}
 if {!$cts_insertion_delay} {
   lappend cts_options -no_insertion_delay
 }
+if {$cts_buffer_distance > 0} {
+  lappend cts_options -distance_between_buffers $cts_buffer_distance
+}
 clock_tree_synthesis {*}$cts_options \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \

@@ -11,22 +11,16 @@ foreach {layer adjustment} $routing_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Extract the routed wires and time them at both corners
+# Time the routed wires at both corners from the extraction of the routed database
 # The shift enable stays free, so that chain hold is judged with the functional paths.
-proc extract_and_report {label} {
-  global platform_dir session_corners build_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/5_eco.spef
-  foreach session_corner $session_corners {
-    read_spef -corner $session_corner $build_dir/5_eco.spef
-  }
-  puts "ECO: timing $label"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
+foreach session_corner $session_corners {
+  read_spef -corner $session_corner $build_dir/5_route.spef
 }
 unset_case_analysis [get_ports $scan_enable_port]
-extract_and_report "before repair"
+puts "ECO: timing before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 # Stop here when setup and hold are met with their margins
 set setup_slack [sta::worst_slack_cmd max]
@@ -79,11 +73,13 @@ foreach inst $locked {
 
 # Take the wires off every net whose pins changed or moved, and route them again
 set touched 0
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     continue
   }
+  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -92,7 +88,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "ECO: rerouting $touched nets"
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "ECO: $changed cells are new or changed; took the wires off $touched nets, and $unrouted nets go to the router"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 filler_placement $filler_cells
 global_connect
@@ -106,9 +108,8 @@ puts "ECO: detailed route left $violations violations"
 global_connect
 check_supplies 0
 check_placement -verbose
-write_db $build_dir/5_eco.odb
-extract_and_report "after repair"
 set_case_analysis 0 [get_ports $scan_enable_port]
+write_db $build_dir/5_eco.odb
 if {$violations > 0} {
   error "the ECO's detailed routing left $violations violations, see $report_dir/eco_drc.rpt"
 }

@@ -181,6 +181,7 @@ set cts_cluster_diameter 40
 set cts_ndr root_only
 # Balance macros by the insertion delay that their views state
 set cts_insertion_delay 1
+set cts_buffer_distance 0
 set cts_pre_scripts {}
 set cts_post_scripts {}
 set setup_margin 0

@@ -14,7 +14,7 @@ proc tree_leaves {net} {
         }
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]]} {
+        if {[string match BUF* [$master getName]]} {
           lappend next [[$inst findITerm Y] getNet]
         } elseif {[$master isSequential]} {
           incr registers

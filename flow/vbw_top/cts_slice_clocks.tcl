@@ -1,8 +1,9 @@
-# Slice clocks ahead of the top's registers
+# Slice clocks and group balance
 
 # The slices' registers lie a whole slice tree behind their clock pins, so each pair of slices is clocked from its
-# group's mux by a buffer of its own, and the top's registers of the group wait behind a chain of delay buffers until
-# they are level with the slices' registers at the slow corner.
+# group's mux by a buffer of its own. The tree builder balances each group's tree alone, while the binning and the
+# steering cross groups in every cycle, so chains of delay buffers then bring every group's registers and slices'
+# registers level with the latest of them at the slow corner.
 source $level_dir/scan_chains.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -21,8 +22,9 @@ if {![regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*valu
 set slice_insertion [expr {($earliest + $latest) / 2.0}]
 puts [format "CTS: slice insertion delay %.1f ps (%.1f to %.1f)" $slice_insertion $earliest $latest]
 
-# Find the latest rising arrival at a pin in ps
+# Find the latest rising arrival at a pin in ps, after a timing update
 proc rise_arrival {pin} {
+  sta::worst_slack_cmd max
   set vertex [lindex [$pin vertices] 0]
   set latest ""
   set paths [$vertex path_iterator rise max]
@@ -100,26 +102,23 @@ dict for {group pins} $slices {
 }
 puts "CTS: removed [remove_idle_buffers] tree buffers left without loads"
 
-# Delay each group's registers until their mean arrival reaches the slices' registers
-# The chain sits between the mux and the group's tree, so the slice buffer stays on the mux output. The first delay
-# buffer measures the step, and the rest of the chain follows from it.
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [rise_arrival $pin]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-proc add_delays {group root count} {
+# Add delay buffers at the mux output, ahead of the group's tree or ahead of its slice buffer
+# The mux output keeps the slice buffer and the tree, each behind its own chain.
+proc add_delays {group root branch count} {
   global block delay_master
   lassign [[[$root getFirstOutput] getInst] getLocation] mux_x mux_y
   for {set k 0} {$k < $count} {incr k} {
-    set index [incr ::delay_count($group)]
-    set delay [odb::dbInst_create $block $delay_master "slice_clock_delay_${group}_$index"]
-    set net [odb::dbNet_create $block "slice_clock_delayed_${group}_$index"]
+    set index [incr ::delay_count($group,$branch)]
+    set delay [odb::dbInst_create $block $delay_master "${branch}_clock_delay_${group}_$index"]
+    set net [odb::dbNet_create $block "${branch}_clock_delayed_${group}_$index"]
     $net setSigType CLOCK
     foreach iterm [$root getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "slice_clock_buffer_$group"} {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [[$iterm getInst] getName]
+      set on_slice_branch [expr {$load eq "slice_clock_buffer_$group" || [string match slice_clock_delay_${group}_* $load]}]
+      if {($branch eq "slice") == $on_slice_branch && $load ne "${branch}_clock_delay_${group}_$index"} {
         $iterm disconnect
         $iterm connect $net
       }
@@ -130,7 +129,15 @@ proc add_delays {group root count} {
     $delay setPlacementStatus PLACED
   }
 }
-estimate_parasitics -placement
+
+# Measure the mean arrival of each group's registers and of its slices' registers
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [rise_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
 set register_pins {}
 foreach register [all_registers -clock_pins] {
   set inst [sta::sta_to_db_inst [$register instance]]
@@ -142,31 +149,53 @@ foreach register [all_registers -clock_pins] {
     dict lappend register_pins [clock_group $net] $register
   }
 }
-set targets {}
-set means {}
-dict for {group pins} $slices {
-  set slice_pin [get_pins "[[[lindex $pins 0] getInst] getName]/[[[lindex $pins 0] getMTerm] getName]"]
-  dict set targets $group [expr {[rise_arrival $slice_pin] + $slice_insertion}]
-  dict set means $group [mean_arrival [dict get $register_pins $group]]
-  set ::delay_count($group) 0
-  if {[dict get $means $group] < [dict get $targets $group]} {
-    add_delays $group [dict get $roots $group] 1
+proc measure {} {
+  global slices register_pins slice_insertion
+  estimate_parasitics -placement
+  set found {}
+  dict for {group pins} $slices {
+    set slice_pin [get_pins "[[[lindex $pins 0] getInst] getName]/[[[lindex $pins 0] getMTerm] getName]"]
+    dict set found $group slice [expr {[rise_arrival $slice_pin] + $slice_insertion}]
+    dict set found $group tree [mean_arrival [dict get $register_pins $group]]
+  }
+  return $found
+}
+
+# Level every branch to the latest one, in rounds, since the first buffer also takes the long wire off the mux
+set arrivals [measure]
+dict for {group branches} $arrivals {
+  dict for {branch time} $branches {
+    set ::delay_count($group,$branch) 0
+    puts [format "CTS: group %s %s registers at %.1f ps before leveling" $group $branch $time]
   }
 }
-estimate_parasitics -placement
-dict for {group pins} $slices {
-  if {!$::delay_count($group)} {
-    continue
+for {set round 1} {$round <= $slice_clock_rounds} {incr round} {
+  set latest 0.0
+  dict for {group branches} $arrivals {
+    dict for {branch time} $branches {
+      set latest [expr {max($latest, $time)}]
+    }
   }
-  set mean [mean_arrival [dict get $register_pins $group]]
-  set step [expr {$mean - [dict get $means $group]}]
-  set more [expr {int(round(([dict get $targets $group] - $mean) / $step))}]
-  if {$more > 0} {
-    add_delays $group [dict get $roots $group] [expr {min($more, $slice_clock_delay_max - 1)}]
+  set added 0
+  dict for {group branches} $arrivals {
+    dict for {branch time} $branches {
+      set count [expr {int(round(($latest - $time) / $slice_clock_step))}]
+      set count [expr {min($count, $slice_clock_delay_max - $::delay_count($group,$branch))}]
+      if {$count > 0} {
+        add_delays $group [dict get $roots $group] $branch $count
+        incr added $count
+      }
+    }
+  }
+  set arrivals [measure]
+  puts [format "CTS: leveling round %d added %d delay buffers toward %.1f ps" $round $added $latest]
+  if {!$added} {
+    break
   }
 }
-estimate_parasitics -placement
-dict for {group pins} $slices {
-  puts [format "CTS: group %s slices' registers at %.1f ps, top registers at %.1f ps after %d delay buffers" \
-    $group [dict get $targets $group] [mean_arrival [dict get $register_pins $group]] $::delay_count($group)]
+dict for {group branches} $arrivals {
+  dict for {branch time} $branches {
+    puts [format "CTS: group %s %s registers at %.1f ps after %d delay buffers" \
+      $group $branch $time $::delay_count($group,$branch)]
+  }
 }

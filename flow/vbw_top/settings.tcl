@@ -157,4 +157,9 @@ set cts_post_scripts {cts_slice_clocks.tcl cts_attach_rams.tcl}
 set cts_insertion_delay 0
 set slice_clock_buffer BUFx12_ASAP7_75t_L
 set slice_clock_delay BUFx12_ASAP7_75t_L
-set slice_clock_delay_max 24
+set slice_clock_delay_max 40
+# Delay of one BUFx12 driving the next at SS, as the first top tree measured it
+set slice_clock_step 21.5
+set slice_clock_rounds 4
+# Buffer the long runs from the muxes in the spine to the columns
+set cts_buffer_distance 60

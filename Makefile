@@ -159,4 +159,4 @@ ci_flow:
 clean_level:
 	rm -rf $(BUILD_DIR)
 
-include tests.mk sims.mk reports.mk scan.mk signoff.mk
+include tests.mk sims.mk reports.mk scan.mk shift_ir.mk signoff.mk

@@ -7,8 +7,8 @@ SCAN_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 SCAN_SIM := python3 scripts/scan_sim.py
 
 # Databases, from placement until routed ones exist
-SCAN_SLICE_DB ?= build/vbw_slice/3_place.odb
-SCAN_TOP_DB ?= build/vbw_top/3_place.odb
+SCAN_SLICE_DB ?= build/vbw_slice/6_final.odb
+SCAN_TOP_DB ?= build/vbw_top/6_final.odb
 SCAN_SLICE_REPORT ?= build/vbw_slice/reports/scan_chains.txt
 SCAN_TOP_REPORT ?= build/vbw_top/reports/scan_chains.txt
 SCAN_RAM_MODEL := model/fakeregfile_32x46.sv

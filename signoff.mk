@@ -10,7 +10,7 @@ signoff:
 	$(MAKE) signoff_build || status=1; \
 	$(MAKE) signoff_slice || status=1; \
 	$(MAKE) signoff_top || status=1; \
-	$(MAKE) -k own_checks || status=1; \
+	$(MAKE) own_checks || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every part passed"; else echo "make signoff: some part failed, see above"; fi; \
 	exit $$status
 
@@ -26,7 +26,13 @@ signoff_top:
 	signoff run signoff/vbw_top.toml $(SIGNOFF_RECORD)
 
 # Own scripts, each judged on the final databases
-own_checks: own_slice own_top own_flat four_state bist_netlist scan_sim
+# The shift activity for the IR runs comes from the scan simulation's dump, so that runs first.
+own_checks:
+	@status=0; \
+	for target in scan_sim scan_shift_vcd four_state bist_netlist own_slice own_top own_flat; do \
+	  $(MAKE) $$target || { echo "own_checks: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
 
 own_slice:
 	$(MAKE) -k slvt_share layout_figures shift_ir LEVEL=vbw_slice BUILD_DIR=build/vbw_slice

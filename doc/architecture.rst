@@ -14,9 +14,9 @@ test clocking. The functional clock is 943 ps (1.06 GHz) at SS, 0.63 V and
 100 C with 5% on-chip variation, and hold is closed at FF as well.
 
 This page is the specification of the structure, the budgets, the clocking
-and the floorplan. What you can see at the ports is specified in the
-*Interface specification*, which this page refers to by section and does not
-repeat.
+and the floorplan, and it describes the flow that builds both levels. What
+you can see at the ports is specified in the *Interface specification*, which
+this page refers to by section and does not repeat.
 
 Data flow
 ---------
@@ -116,7 +116,8 @@ The walker keeps the edge and depth values at the stamp origin and steps
 them with one adder per stamp, and the triangle constants ``3A``, ``3B`` and
 ``3 dZ/dx`` are formed when the packet leaves the queue. Stage E then needs
 only one add per edge value and per depth. The flop counts below come from
-the synthesis of the slice (``make synth LEVEL=vbw_slice``).
+the synthesis of the slice (``make synth LEVEL=vbw_slice`` at commit
+72b6233), counted by instance path.
 
 .. list-table::
    :header-rows: 1
@@ -152,13 +153,14 @@ the synthesis of the slice (``make synth LEVEL=vbw_slice``).
      - 4,160
    * - Flush
      - Pending copy of the valid bits, lowest-sample select register,
-       ``smp_valid`` and ``smp_data`` registers, record credit count.
-     - 160
+       ``smp_valid`` and ``smp_data`` registers, record credit count. In
+       each sample lane, a copy of its four pending bits one cycle behind,
+       from which the lane offers its lowest pending sample.
+     - 224
 
 The 4,160 flops of stage C are the tile buffer. It holds four entries of 16
 samples of 64 bits behind 64 sample clock gates, and 64 valid bits that are
-not gated. The slice holds 3,288 pipeline flops besides the buffer, 7,448 flops
-in all, and 91 clock gates.
+not gated. The totals of the slice are given under Sizes.
 
 Two stamps to one buffer entry are at least ``TILE_STAMPS`` cycles apart,
 because the walker visits every stamp of a tile once in a fixed order before
@@ -328,8 +330,10 @@ every mode.
 The input, skid and broadcast registers of the packet are split into the
 four bit ranges, one per group, and each slice's credit counter and reset
 register sit in its own group. Each group therefore holds two slices and
-about a quarter of the top's flops. The synthesis of the top gives the
-groups between 2,339 and 2,585 flops.
+about a quarter of the top's flops. The scan stitching of the top's
+placement (``make place LEVEL=vbw_top`` at commit 72b6233) finds 2,971 flops
+in group 0, which holds the 666 of the binning control, and 2,289 to 2,374
+in each of groups 1 to 3.
 
 The clock mux is a fixed inverter and ``AO22`` pair behind the
 ``vbw_clock_mux`` wrapper, so that every clock tree passes one known arc.
@@ -394,15 +398,20 @@ output, so each flop of a chain inverts the bit that passes it.
      - Structure
    * - vbw_slice
      - 4
-     - ``scan_in[j]`` to ``scan_out[j]``, balanced, stitched by location
-       after global placement (1,862 flops each)
+     - ``scan_in[j]`` to ``scan_out[j]``, balanced, 1,878 flops each
    * - vbw_top
      - 16
      - Chain 4k + j on ``scan_clk`` k runs through chain j of slice 2k,
-       chain j of slice 2k + 1 and then a segment of group k at the top
+       chain j of slice 2k + 1 and then a segment of group k at the top,
+       4,328 to 4,499 flops in all (commit 603a3d4)
 
-No chain ends on the first stage of a synchronizer. The floorplan check
-holds every chain to one clock root.
+Placement stitches the chains by location. It orders each chain by nearest
+neighbour from its head, and a step to a flop on another clock net counts
+10 um longer, so that a chain stays within one clock gate's branch as long as
+it can. Neighbours on one branch share their last clock buffers, so their
+short ``QN`` to ``SI`` paths need no hold buffers after the tree (see Clock
+trees). No chain ends on the first stage of a synchronizer. The floorplan
+check holds every chain to one clock root.
 
 Clock gates
 ~~~~~~~~~~~
@@ -414,6 +423,96 @@ sample. Pipeline registers are gated by their valid bits. Every flop that the
 reset clears sits outside the clock gates, so the valid bits of the buffer,
 the queue and every stage are clocked directly.
 
+Clock trees
+~~~~~~~~~~~
+
+The clock tree stage (``make cts``) builds the trees of a level, reads the
+constraints again, so that the port budgets count from the tree's mean
+arrival, and then repairs setup at the slow corner and hold at the slow and
+fast corners. Hold is repaired with a margin of 8 ps, because hold inside a
+block reads a few ps worse in flat timing than in the block alone. The scan
+enable is left free during the repair, so that the chains' hold is repaired
+with the functional paths. From this stage on, repair may use SLVT cells,
+whose share a check of the flow bounds (see Checks).
+
+Both levels estimate the clock wires on M5, where the trees run (19 ohm/um,
+against 51 ohm/um in the platform's clock estimate), and route clock nets on
+M4 and above. The tree buffers are LVT ``BUFx4``, ``BUFx8`` and ``BUFx12``,
+with sinks clustered in groups of up to 20 within 40 um.
+
+In the slice, one tree runs from ``core_clk`` through the clock gates to
+every register, and the tree builder balances the gated trees with the
+ungated registers. The gated trees' roots get no double spacing, because it
+crowded the lane columns and global routing gave it up net by net. The order
+of the scan chains sets much of the slice's hold repair, as the table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 18 14
+
+   * - Scan chain order
+     - Hold endpoints after the tree
+     - Hold buffers
+     - Commit
+   * - Nearest neighbour
+     - 3,412
+     - 2,881
+     - eabf7c1
+   * - Within a clock gate's branch
+     - 1,168
+     - 1,801
+     - eabf7c1
+
+At the top, each phase group has its own tree from its clock mux, which
+carries ``core_clk`` in the functional modes and ``scan_clk`` k in the test
+modes. The tree builder balances each group's tree alone, while the binning
+and the steering cross groups in every cycle, and the slices' registers lie a
+whole slice tree behind their clock pins. The stage therefore builds the
+top's trees in these steps.
+
+#. Take the clock pins of the eight SRAMs off their nets, so that the tree
+   builder does not give them a tree of their own for macros, which would
+   arrive far from the registers.
+#. Build and balance each group's tree without the slices' insertion
+   delay, with a buffer every 60 um on the long runs from the muxes in the
+   spine to the columns. The trees' roots keep double spacing.
+#. Take the slices' clock pins off the trees and clock each pair of slices
+   from its group's mux by a ``BUFx12`` of its own, placed at the centre of
+   the pair's clock pins. Remove the tree buffers that this leaves without
+   loads.
+#. At the slow corner, measure the mean arrival at each group's registers,
+   and at its slices' registers as the arrival at the slice's clock pin plus
+   the slice view's mean insertion delay, which is midway between its
+   earliest and its latest register. Add ``BUFx12`` delay buffers at the mux
+   output, ahead of the group's tree or ahead of its slice buffer, until
+   every branch reaches the latest mean. This runs in up to four rounds,
+   because the first buffer also takes the long wire off the mux.
+#. Hang each SRAM clock pin on the nearest leaf of its own clock's tree
+   that drives registers.
+#. Repair setup and hold as in the slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 12
+
+   * - Top tree
+     - Arrival at the slow corner, timing before repair
+     - Commit
+   * - Balanced against the slices' insertion delay, 358 delay buffers
+     - Top registers up to 1.48 ns, slices' pins at 0.78 ns, hold -288 ps
+       and setup -316 ps before repair
+     - 83f3eea
+   * - Slices on a buffer of their own, each group's tree balanced alone
+     - Group 0's registers at 512 ps, group 1's at 865 ps, hold -158 ps
+     - 72b6233
+   * - Delay chains at each mux
+     - Every group's registers and every slice's registers within 25 ps of
+       the latest mean, 820 to 845 ps
+     - 72b6233
+
+The timing of both levels after the tree and after routing is recorded in
+``runs/``.
+
 Floorplan
 ---------
 
@@ -423,8 +522,9 @@ Slice
 The slice stands upright with a height-to-width ratio of 1.4 at 54%
 utilization. The floorplan script takes the cell area of the synthesized
 netlist after the scan flops are inserted, divides it by the utilization and
-solves for the outline with a 1.35 um core margin. The floorplan of the
-slice (``make floorplan LEVEL=vbw_slice``) gives these sizes:
+solves for the outline with a 1.35 um core margin. The floorplan and the
+placement of the slice (``make place LEVEL=vbw_slice`` at commit 72b6233)
+give these sizes.
 
 .. list-table::
    :header-rows: 1
@@ -433,16 +533,17 @@ slice (``make floorplan LEVEL=vbw_slice``) gives these sizes:
    * - Quantity
      - Value
    * - Cell area with scan flops
-     - 4,668 um2
+     - 4,706.5 um2
    * - Core area at 54%
-     - 8,644 um2
+     - 8,715.8 um2
    * - Core
-     - 78.192 x 110.700 um
+     - 78.570 x 111.240 um, 53.8% used
    * - Die
-     - 80.892 x 113.400 um (1.402:1)
+     - 81.270 x 113.940 um (1.402:1), against about 78 x 109 um in the
+       plan
    * - Placed cell area
-     - 4,779 um2 (55%), after 965 repair buffers and 1,438 tap and end
-       cells
+     - 4,777 um2 (55%), with 1,101 port and repair buffers and 1,445 tap
+       and end cells
 
 All slice pins are on the spine edge, the north edge in the slice's own
 frame. They lie on M5 at a pitch of two tracks (0.096 um), in three groups
@@ -460,31 +561,41 @@ straps skipped.
    * - Triangle
      - ``tri_valid``, ``tri_taken``, ``tri_data``
      - 322
-     - 4.7 to 37.9
+     - 4.9 to 38.1
    * - Control
      - ``scan_in``, ``rst``, ``core_clk``, ``scan_en``, ``scan_out``
      - 11
-     - 39.9 to 40.9
+     - 40.1 to 41.1
    * - Sample
      - ``smp_valid``, ``smp_credit``, ``smp_data``
      - 73
-     - 42.9 to 50.1
+     - 43.1 to 50.7
+
+Placement puts a buffer at every port but the clock, because the sign-off
+command wants a buffer at every port that switches. In the slice these are
+326 inputs and 77 outputs. The port buffering skips inputs under case
+analysis, so the functional case analysis of the test inputs is lifted while
+it runs.
 
 The tile buffer and its compare logic are placed by region guides as 16
-sample columns along the south edge, each 4.32 um wide and 57.8 um tall, one
-per buffer lane. The queue, the walker and the flush output registers sit in
-an 8.1 um band along the pin edge, and the stamp datapath fills the space
-between.
+sample columns along the south edge, one per buffer lane, each 4.32 um wide
+and 67.23 um tall. The queue, the walker and the flush output registers sit
+in a 9.18 um band along the pin edge, and the stamp datapath fills the
+middle at 64% density. The columns are sized for a density of 0.56 and the
+band for 0.52, because the clock and hold buffers of the tree stage join the
+region of their neighbours. At 0.60, the first clock tree took the columns
+to 70% and the band to 77%, while the middle stayed at 58%. With the present
+sizes they reached 62% and 60% (commit eabf7c1).
 
 M6 over the slices
 ~~~~~~~~~~~~~~~~~~
 
 The slice routes on M1 to M6 and keeps a third of its M6 tracks free for the
 top. M6 is horizontal with a 64 nm pitch. The slice's M6 supply straps lie on
-a 5.4 um pitch, so its 110.7 um core holds 20 pitches. Each pitch holds one
+a 5.4 um pitch, so its 111.24 um core holds 20 pitches. Each pitch holds one
 free stripe and one strap pair half a pitch apart. A stripe is a third of the
 die height over 20, rounded up to whole tracks, which gives 30 tracks
-(1.920 um). The 20 stripes keep 600 M6 tracks free over each slice, 33.9% of
+(1.920 um). The 20 stripes keep 600 M6 tracks free over each slice, 33.7% of
 its height.
 
 The stripes carry the top's buses between the columns and the slice pins.
@@ -508,7 +619,8 @@ the lane outputs at the ``list_*`` pins. ``core_clk`` enters at the west edge
 on the spine axis, and the test pins are on the south edge.
 
 The height is set by the slice rows, so the outline follows from the slice.
-With the slice of the floorplan above:
+The floorplan of the top (``make floorplan LEVEL=vbw_top`` at commit 72b6233,
+with the views of the slice above) gives these sizes.
 
 .. list-table::
    :header-rows: 1
@@ -517,32 +629,44 @@ With the slice of the floorplan above:
    * - Quantity
      - Value
    * - Core height
-     - 2 x 113.400 slice + 9.990 spine + 2 x 2.700 margin = 242.190 um
+     - 2 x 113.940 slice + 9.990 spine + 2 x 2.700 margin = 243.270 um
    * - Die
-     - 488.70 x 244.35 um, with a 1.08 um core margin
+     - 490.86 x 245.43 um, with a 1.08 um core margin, against about
+       470 x 235 um in the plan
    * - Slice array
-     - 4 x 80.892 slice + 3 x 5.400 channel = 339.768 um
+     - 4 x 81.270 slice + 3 x 5.400 channel = 341.280 um
    * - Columns
-     - 486.54 core width - 339.768 array = 146.772 um
+     - 488.70 core width - 341.280 array = 147.420 um
    * - West column
-     - 19.98 um, the floor of 20 um on the site grid
+     - 24.192 um
    * - East column
-     - 126.79 um
+     - 123.228 um
 
-Every channel between slices is 5.4 um wide, and the spine is 37 rows
-(9.99 um), both within the limit of 10 um. The channels hold only repeaters.
-The columns divide the spare width in proportion to their cell area, with a
-floor of 20 um for the west column, which holds the packet registers and the
-clock muxes. The east column has far more room than the
-binning logic needs, and the spare area takes decap and lets the crossbar
-spread.
+The channels between slices are 5.4 um wide in the floorplan and 5.37 to
+5.42 um as placed, because the placer puts each slice on the routing grid of
+its pins. The spine is 37 rows (9.99 um). Both are within the limit of
+10 um, and the channels hold only repeaters. The columns divide the spare
+width in proportion to their cell area (478 um2 west and 5,730 um2 east),
+with a floor of 20 um for the west column, which holds the packet registers
+and the clock muxes. The floor applies, and the west column then widens
+until the middle channel is centred on an M5 strap pair, which the M7 pair
+straddles, so that the repeaters in every channel reach both supplies. The
+east column has far more room than the binning logic needs, and the spare
+area takes decap and lets the crossbar spread.
 
 The eight SRAMs (6.08 x 16.8 um) stand in one column 20 um from the east
-edge with their pins to the west, one every 30.27 um (the core height over
-8), which leaves 13.5 um between them. Spreading them over the whole height
-keeps their 16 mW off one or two bumps. The bank logic sits between the
-slice array and the SRAM pins, and each lane's output logic sits between its
-SRAM and its pins.
+edge of the core with their pins to the west, one every 30.41 um (the core
+height over 8), which leaves 13.6 um between them. Spreading them over the
+whole height keeps their 16 mW off one or two bumps. The bank logic sits in
+the 97.1 um between the slice array and the SRAM pins, and each lane's
+output logic sits between its SRAM and its pins.
+
+The two flops of the reset synchronizer sit in the spine, on its axis at
+about x = 319 um. That point leaves the most time to the ports that the
+synchronized reset gates in the cycle after it leaves the synchronizer:
+``tri_ready`` at the west edge with 491 ps inside its budget and every
+``list_valid`` at the east edge with 443 ps. The input from ``core_rst_n``
+has a 2 ns bound, which the wire meets with room to spare.
 
 .. list-table::
    :header-rows: 1
@@ -569,7 +693,10 @@ SRAM and its pins.
        south-west corner, the 32 chain ports below the slice columns that
        they enter, the 10 BIST ports below the east column
 
-The north edge has no pins.
+The north edge has no pins. Placement buffers every port of the top but
+``core_clk`` (``make place LEVEL=vbw_top`` at commit 72b6233). The phase
+clock ports are no clocks in the functional constraints that placement
+reads, so each of them gets a buffer ahead of its mux.
 
 Power grid
 ~~~~~~~~~~
@@ -615,8 +742,167 @@ the limit is divided into 2.5% for the top and 0.5% for a slice. Since the drop
 scales with the power, the limits at the measured peak power are 2.0%
 (12.6 mV) for the top and 0.4% (2.5 mV) for the slice. A slice's own grid is
 short and dense, so it needs little of the limit. Each SRAM counts 2 mW, an
-estimate, since its model carries no power. The same limits hold in
-staggered shift at 200 MHz.
+estimate, since its model carries no power. In staggered shift at 200 MHz,
+the flow's shift IR check holds the drop to the top's and the slice's shares
+of the limit at the power of the simulated shift.
+
+Implementation flow
+-------------------
+
+Stages
+~~~~~~
+
+Both levels run through the same stages, driven by make with ``LEVEL`` set
+to ``vbw_slice`` or ``vbw_top``. Each stage runs its tool in a session of its
+own, with at most four threads. It reads the output of the stage before and
+writes its own into ``build/LEVEL/``, with its log in ``logs/`` and its
+reports in ``reports/``. The common scripts are in ``flow/common/``, and a
+level's own steps, such as its outline, pins, regions and clock steps, are in
+``flow/LEVEL/``. The settings are in ``settings.tcl`` of both folders,
+arranged by stage. The top reads the slice's views from
+``build/vbw_slice/views/``, so you build the slice first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 22 34
+
+   * - Stage
+     - Target
+     - Script
+     - Writes
+   * - Synthesis
+     - ``synth``
+     - ``synth.tcl``
+     - ``1_synth.v``
+   * - Floorplan
+     - ``floorplan``
+     - ``floorplan.tcl``
+     - ``2_floorplan.odb``
+   * - Power grid
+     - ``pdn``
+     - ``pdn.tcl``
+     - ``2_pdn.odb``
+   * - Placement
+     - ``place``
+     - ``place.tcl``
+     - ``3_place.odb``, ``3_place.def``, and ``3_place.modes`` once every
+       mode is checked
+   * - Clock tree
+     - ``cts``
+     - ``cts.tcl``
+     - ``4_cts_tree.odb`` with the tree before repair, ``4_cts.odb``
+   * - Global routing
+     - ``global_route``
+     - ``global_route.tcl``
+     - ``5_global_route.odb``, ``5_global_route.guide``
+   * - Detailed routing
+     - ``route``
+     - ``detail_route.tcl``
+     - ``5_route.odb``
+   * - Extraction
+     - ``eco``
+     - ``extract.tcl``
+     - ``5_route.spef``
+   * - ECO
+     - ``eco``
+     - ``eco.tcl``
+     - ``5_eco.odb``
+   * - Finishing
+     - ``finish``
+     - ``finish.tcl``
+     - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef``
+   * - Layout
+     - ``gds``
+     - KLayout ``def2stream.py``
+     - ``6_final.gds``
+   * - Views
+     - ``views``
+     - ``abstract.tcl``, ``timing_model.tcl``
+     - ``views/LEVEL.lef``, ``views/LEVEL_slow.lib``, ``_fast.lib`` and
+       ``_typical.lib``
+
+The clock tree, routing, ECO and finishing stages read the slow and the fast
+corner in one session. Placement stitches the scan chains, buffers the ports
+and repairs with LVT cells alone. The clock tree stage is described under
+Clock trees.
+
+Global routing uses M2 to M6 in the slice and M2 to M7 at the top, with
+clock nets from M4 up. It repairs setup and hold on the routed estimate and
+routes the changed nets again. Detailed routing first fills the rows, decap
+first and in every flavor, because a gap takes the filler of its
+neighbours' implant, so that the router sees the final cells. It writes its
+database and then fails if any violation is left.
+
+Extraction runs in a session of its own, because extraction drops the
+router's patches from the wires. The first ECO on the routed slice extracted
+in the same session as its repair and left 1.3 million router markers
+(commit 72b6233). The ECO reads ``5_route.spef`` at both corners and leaves
+the design as it is when setup holds with no margin and hold with 5 ps.
+Otherwise it removes the filler, repairs setup and hold at both corners, and
+locks every unchanged cell while it legalizes, so that only new and changed
+cells move. It then takes the wires off every net whose pins changed or
+moved, routes those nets again, fills the rows and fails if the router
+leaves a violation.
+
+Finishing writes the database and the DEF before it extracts, for the same
+reason, and the netlist without filler, decap and tap cells. It then writes
+the SPEF and reports the timing at both corners. The layout is streamed by
+KLayout from the routed DEF, with the layouts of the kit's LVT, RVT and SLVT
+cells and, at the top, the slice's GDS. The counter SRAM's kit view has no
+layout, so its cell stays empty in the stream.
+
+The views are written from the final database and its SPEF. The abstract
+obstructs every routing layer of the level except the M6 stripes and the
+band of the pin layer at the pins. Each Liberty view is written in a session
+of its own, one corner each, with the clock as built, no source latency and
+no driving cell. ``vbw_slice.views.sdc`` holds the clock alone, so that the
+parent adds its own drivers, derates and uncertainty, as for any cell.
+
+Checks
+~~~~~~
+
+Besides the sign-off command, the flow has checks of its own. Each check has
+a target that plants a fault and expects it to be rejected, named after the
+check with ``_fails`` added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 34
+
+   * - Target
+     - Check
+     - Planted fault
+   * - ``check_floorplan``
+     - Outline, utilization, keep-outs, pins, macros, channels, routing
+       layers and scan chains of the placed database
+     - A pin side that the floorplan does not have
+   * - ``slvt_share``
+     - SLVT share of a database, at most 28%
+     - A third of the cells swapped to SLVT
+   * - ``layout_figures``
+     - Utilization, cell area, insertion delay and skew at both corners
+     - A database without a tree, and clock goals of 1 ps
+   * - ``flat_timing``
+     - Timing of the top with the slices' gates, every mode at both corners
+     - A missing SPEF, a SPEF cut after its first net, and negative slack
+   * - ``scan_sim``
+     - Shift, capture and shift again through every chain of both levels
+     - A swapped scan input, and clock gates that ignore their enable
+   * - ``shift_ir``
+     - Static drop in staggered shift, from the scan simulation's shift
+       dump
+     - A limit of 0.01%, and a missing dump
+   * - ``four_state``
+     - Four-state reset of the whole RTL
+     - A frame-wait flop without reset
+   * - ``bist_netlist``
+     - BIST run of the bench on the netlists of both levels
+     - A stuck bit in the SRAM of bank 5
+
+``make signoff`` builds both levels to GDS, with the slice's views, runs the
+sign-off command on each level and then every check above but
+``check_floorplan`` on the final databases. The results of the routed levels
+and of the sign-off runs are recorded in ``runs/``.
 
 Sizes
 -----
@@ -627,37 +913,32 @@ Sizes
 
    * - Quantity
      - Planned
-     - Synthesis
+     - Built
      - Run
    * - Slice cells
      - about 28,000
-     - 28,528
-     - ``make synth LEVEL=vbw_slice``
+     - 28,017
+     - ``make synth LEVEL=vbw_slice``, commit 72b6233
    * - Slice flops
      - 4,160 buffer, about 2,300 pipeline
-     - 4,160 buffer, 3,288 pipeline
-     - ``make synth LEVEL=vbw_slice``
-   * - Slice outline
-     - about 78 x 109 um
-     - 80.892 x 113.400 um
-     - ``make floorplan LEVEL=vbw_slice``
+     - 4,160 buffer, 3,352 pipeline
+     - ``make synth LEVEL=vbw_slice``, commit 72b6233, counted by instance
+       path
    * - Top cells, slices and SRAMs excluded
      - about 20,000
-     - 38,684
-     - synthesis of the top, slices as black boxes
+     - 35,585
+     - ``make synth LEVEL=vbw_top``, commit 72b6233
    * - Top flops
      - about 8,000
-     - 8,609 binning, 1,030 input, steering, reset and BIST
-     - synthesis of the top, slices as black boxes
-   * - Top outline
-     - about 470 x 235 um
-     - 488.70 x 244.35 um
-     - derived from the slice's floorplan
+     - 8,834 binning, 1,095 input, steering, reset and BIST
+     - ``make synth LEVEL=vbw_top``, commit 72b6233, counted by instance
+       path
 
-The top is about twice its planned size. Most of it lies in the eight
-lanes, whose receive buffers, offset buffers, output registers and skid
-entries hold 7,980 flops. The top also has 157 clock gates and the eight
-counter SRAMs (``fakeregfile_32x46``, two-port, 32 words of 46 bits).
+The top is nearly twice its planned size. Most of it lies in the eight
+lanes, whose receive registers and buffers, offset buffers, output registers
+and skid entries hold 7,040 flops. The same synthesis runs give the slice 91
+clock gates and the top 159. The top also holds the eight counter SRAMs
+(``fakeregfile_32x46``, two-port, 32 words of 46 bits).
 
 ``TILE_STAMPS`` is 4, so a tile is 2x2 stamps (8x8 samples) and the buffer
 has four entries. A trial synthesis of the slice RTL gave 23,900 cells at 4
@@ -678,10 +959,10 @@ sections above describe the design as built.
      - Design and reason
    * - Slice pipeline flops
      - about 2,300
-     - 3,288. Every stage adds at most two operands on any path, so the
-       triangle constants are tripled when the packet leaves the queue and
-       the row values of each stamp pass through a stage register of their
-       own.
+     - More, as Sizes shows. Every stage adds at most two operands on any
+       path, so the triangle constants are tripled when the packet leaves
+       the queue and the row values of each stamp pass through a stage
+       register of their own.
    * - Edge and depth fields
      - C 32 bits, slopes 22 bits
      - C is 30 bits and the slopes are 24 bits, evaluated modulo 2^24. A
@@ -713,8 +994,9 @@ sections above describe the design as built.
      - ``frame_done``, ``counters_ready`` and the BIST hold are registered
        in each column, and the port and the BIST meet by a handshake. The
        first transfer after reset moved to edge 38 and the BIST starts five
-       edges after its request. The top's placed setup went from -505.8 ps
-       to +19.3 ps with the synchronizer held in the spine.
+       edges after its request. On a stand-in slice view, the top's placed
+       setup went from -505.8 ps to +19.3 ps with the synchronizer held in
+       the spine (commit b17f8e2).
    * - Counter loop
      - Read, add and write in consecutive cycles
      - The count is written back two edges after the read, and reads in the
@@ -724,7 +1006,8 @@ sections above describe the design as built.
      - One 64:1 select of the tile's samples
      - Each sample lane offers its lowest pending sample, so about 720
        wires leave the sixteen columns instead of about 2,620. The column
-       regions then route with no overflow.
+       regions then route with no overflow (runs slice-place-1 and
+       slice-place-2).
 
 These changes were checked by the testbench, the binning unit test and the
 placement runs named in the run records. They have not had a review by

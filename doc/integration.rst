@@ -33,7 +33,9 @@ inside the block. It is static in every mode and changes only while every
 clock is stopped. With ``test_mode`` at 0 the phase clocks are not used, and
 with ``test_mode`` at 1 ``core_clk`` is not used. The clock muxes sit at the
 west edge next to the ``core_clk`` pin, and the phase clock pins are at the
-south-west corner close to them.
+south-west corner close to them. Behind the muxes, the flow levels the four
+groups' trees and the slices' trees to one mean arrival, as the section
+Clock trees of the *Architecture* page describes.
 
 Phase clocks
 ~~~~~~~~~~~~
@@ -107,13 +109,13 @@ Scan chains
      - ``scan_in[4k+j]``, chain j of slice 2k, chain j of slice 2k + 1, a
        segment of group k at the top, ``scan_out[4k+j]``
 
-Each slice chain holds 1,862 flops (a quarter of the slice's 7,448), so a
-chain of the top holds 3,724 slice flops plus its top segment. Every scan
-flop has only an inverting output, so each flop of a chain inverts the bit
-that passes it. The placed netlist gives the order of every chain, which
-your pattern generator needs for the inversions, and the flow's report
-``reports/scan_chains.txt`` in the level's build folder gives each chain's
-length and its first and last flop.
+Each slice chain holds a quarter of the slice's flops, 1,878, so a chain of
+the top holds 3,756 slice flops and a segment of the top, 4,328 to 4,499
+flops in all (commit 603a3d4). Every scan flop has only an inverting
+output, so each flop of a chain inverts the bit that passes it. The final
+netlist gives the order of every chain, which your pattern generator needs
+for the inversions, and the flow's report ``reports/scan_chains.txt`` in the
+level's build folder gives each chain's length and its first and last flop.
 
 Memory BIST
 -----------
@@ -192,30 +194,77 @@ Views
 -----
 
 Each level is built by make into its own folder under ``build/``, named
-after the level (``make place LEVEL=vbw_slice`` builds in
-``build/vbw_slice/``). The views are the following.
+after the level. Build the slice first, since the top reads its views and
+its layout: ``make gds views LEVEL=vbw_slice`` and then
+``make gds LEVEL=vbw_top``, which is what ``make signoff`` runs. You take
+the following from ``build/vbw_top/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 54
+   :widths: 20 20 46
 
    * - View
-     - Location
-   * - Constraints
-     - ``constraints/vbw_top.func.sdc``, ``.bist.sdc``, ``.shift.sdc`` and
-       ``.capture.sdc``, with ``vbw_top.ports.tcl``, in the repository
-   * - Routed database and GDS
-     - ``build/LEVEL/6_final.odb`` and ``build/LEVEL/6_final.gds``
+     - Target
+     - Files
+   * - Layout
+     - ``gds``
+     - ``6_final.gds``, with the slices' layout merged in
+   * - Netlist
+     - ``finish``
+     - ``6_final.v``, without filler, decap and tap cells. The slices are
+       instances of ``vbw_slice``, whose netlist is
+       ``build/vbw_slice/6_final.v``
+   * - Parasitics
+     - ``finish``
+     - ``6_final.spef``, and ``build/vbw_slice/6_final.spef`` for the slices
+   * - Database and DEF
+     - ``finish``
+     - ``6_final.odb``, ``6_final.def``
    * - Abstract and timing
-     - ``LEVEL.lef``, ``LEVEL_slow.lib``, ``LEVEL_fast.lib`` and
-       ``LEVEL_typical.lib`` in ``build/LEVEL/views/``
-   * - Slice
-     - the same views in ``build/vbw_slice/``, which the top flow reads
+     - ``views``
+     - ``views/vbw_top.lef``, ``views/vbw_top_slow.lib``, ``_fast.lib`` and
+       ``_typical.lib``, not yet written for the top (see below)
 
-The make targets of this revision run synthesis, floorplan, power grid and
-placement. The stages from clock tree synthesis to the routed database, and
-the targets that write the abstract, the Liberty views, the netlist and the
-SPEF, are still to come, so no routed view exists yet.
+The counter SRAMs' cells are empty in the layout, because the kit's view of
+``fakeregfile_32x46`` has no layout, so your layout checks must treat them
+as black boxes.
+
+``make views`` writes the abstract and one Liberty view per corner from the
+final database and its SPEF, each corner in a session of its own. The
+Liberty views carry the clock as built, without source latency, and are
+written without a driving cell, derate or uncertainty, so you add your own
+as for any cell. The slice's views are written this way and read by the
+top. The repository does not yet hold the top's views constraints
+(``constraints/vbw_top.views.sdc``), and the abstract script knows only the
+slice's pin edge, so ``make views LEVEL=vbw_top`` stops without writing the
+top's abstract and Liberty views. Until they exist, time the block from its
+netlist and SPEF with the constraints below.
+
+The constraints are in the repository, one file per mode. Each reads
+``vbw_top.ports.tcl`` for the drivers, loads and derates of the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 26
+
+   * - Mode
+     - File
+     - Clocks
+   * - func
+     - ``constraints/vbw_top.func.sdc``
+     - ``core_clk``
+   * - bist
+     - ``constraints/vbw_top.bist.sdc``, which reads the functional set
+     - ``core_clk``
+   * - shift
+     - ``constraints/vbw_top.shift.sdc``
+     - ``scan_clk0`` to ``scan_clk3``
+   * - capture
+     - ``constraints/vbw_top.capture.sdc``
+     - ``scan_clk0`` to ``scan_clk3``
+
+The timing of the routed block and the sign-off runs are recorded in
+``runs/``.
 
 Power
 -----
@@ -239,7 +288,8 @@ so that two straps of each net lie under every bump pad.
      - The SRAM column of the east edge midway between a ``VDD`` and a
        ``VSS`` bump column, the arrays centred on the block's height
    * - Bumps over the block
-     - about 50 ``VDD`` and 36 ``VSS`` on the outline below
+     - 50 ``VDD`` and 36 ``VSS`` on the outline below (``make pdn
+       LEVEL=vbw_top``, commit 72b6233)
    * - Static drop within the block
      - 2.0% at the top and 0.4% in a slice, at the measured peak power
    * - Counter SRAMs
@@ -259,7 +309,8 @@ Floorplan
    * - Item
      - Value
    * - Outline
-     - 488.70 x 244.35 um (2:1), derived from the floorplan of the slice
+     - 490.86 x 245.43 um (2:1), derived from the outline of the slice
+       (``make floorplan LEVEL=vbw_top``, commit 72b6233)
    * - West edge
      - ``core_clk`` and ``core_rst_n`` on the spine axis, ``tri_valid``,
        ``tri_data`` and ``tri_ready`` on both sides, on M4

@@ -98,9 +98,26 @@ puts "ECO: $changed cells are new or changed; took the wires off $touched nets, 
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 filler_placement $filler_cells
 global_connect
-detailed_route \
-  -output_drc $report_dir/eco_drc.rpt \
-  -verbose 1
+# Route the touched nets. A pin that the router finds no access to stops it, even on a net that was not touched:
+# take the wires off that cell's nets too and route again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= $eco_route_attempts || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $route_log -> blocked]} {
+    error "ECO: detailed routing stopped: $message"
+  }
+  puts "ECO: no access to a pin of $blocked, routing its nets again"
+  foreach iterm [[$block findInst $blocked] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 set violations [detailed_route_num_drvs]
 puts "ECO: detailed route left $violations violations"
 

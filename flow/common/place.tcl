@@ -12,7 +12,7 @@ global_placement -timing_driven -density $place_density -pad_left $place_pad_lef
 # Stitch the scan chains by location
 source flow/common/scan_stitch.tcl
 
-# Buffer every port but the clocks
+# Buffer every port but the functional clock
 # buffer_ports skips inputs under case analysis, so the functional case analysis of the test inputs is lifted meanwhile.
 unset_case_analysis [get_ports $test_case_ports]
 buffer_ports -inputs -outputs -buffer_cell [lindex $buffer_cell 0]

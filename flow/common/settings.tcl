@@ -191,6 +191,7 @@ set hold_margin 8
 # Repair on the routed database
 set eco_setup_margin 0
 set eco_hold_margin 5
+set eco_route_attempts 4
 
 # Views for the parent level, from the final database
 set views_source 6_final

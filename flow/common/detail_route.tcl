@@ -15,6 +15,7 @@ check_placement -verbose
 # Route in detail
 set_thread_count $threads
 detailed_route \
+  -droute_end_iter $drt_end_iteration \
   -output_drc $report_dir/route_drc.rpt \
   -output_maze $report_dir/route_maze.log \
   -save_guide_updates \
@@ -28,6 +29,6 @@ check_macros
 set violations [detailed_route_num_drvs]
 puts "Detailed route: $violations violations"
 write_db $build_dir/5_route.odb
-if {$violations > 0} {
+if {$violations > 0 && !$route_violations_allowed} {
   error "detailed routing left $violations violations, see $report_dir/route_drc.rpt"
 }

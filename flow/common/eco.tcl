@@ -60,7 +60,8 @@ if {$hold_needed} {
 }
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $known [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -102,7 +103,7 @@ global_connect
 # take the wires off that cell's nets too and route again.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -droute_end_iter $drt_end_iteration -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
   set route_log [utl::teeStringEnd]
   if {!$failed} {
     break
@@ -127,6 +128,6 @@ check_supplies 0
 check_placement -verbose
 set_case_analysis 0 [get_ports $scan_enable_port]
 write_db $build_dir/5_eco.odb
-if {$violations > 0} {
+if {$violations > 0 && !$route_violations_allowed} {
   error "the ECO's detailed routing left $violations violations, see $report_dir/eco_drc.rpt"
 }

@@ -11,9 +11,13 @@ foreach {layer adjustment} $routing_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Route globally and stop on overflow
-global_route \
-  -congestion_iterations 100 \
+# Route globally and stop on overflow, unless the level lets the detailed router take it
+set grt_options {}
+if {$grt_allow_congestion} {
+  lappend grt_options -allow_congestion
+}
+global_route {*}$grt_options \
+  -congestion_iterations $grt_congestion_iterations \
   -congestion_report_file $report_dir/route_congestion.rpt \
   -verbose
 estimate_parasitics -global_routing

@@ -148,6 +148,10 @@ set max_routing_layer M6
 set max_supply_layer M6
 set min_clock_routing_layer M4
 set routing_adjustment 0.25
+set grt_allow_congestion 0
+set grt_congestion_iterations 100
+set drt_end_iteration 64
+set route_violations_allowed 0
 
 set routing_layer_adjustments {}
 

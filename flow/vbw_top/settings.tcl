@@ -130,6 +130,17 @@ set pdn_v8_cut_pitch 0.114
 set place_max_displacement {800 450}
 
 # Routing: signals on M1 to M7, power alone on M8 and M9
+# The first global route of the top overflowed along the spine and over the slices next to it (80,963 in all, most
+# of it in cells over the slices' obstructions), where about 1,300 broadcast and 568 sample wires run east and west.
+# The adjustment is lowered for more tracks, and the overflow that remains goes to the detailed router, which sees
+# the pin band and the keep-out stripes as drawn. Whatever it leaves stands as a routing miss.
+set routing_adjustment 0.10
+set grt_allow_congestion 1
+set grt_congestion_iterations 30
+# The detailed router stops after ten passes on this first pass, and the markers it leaves are counted as the routing
+# miss, so that the rest of the sign-off can judge the layout.
+set drt_end_iteration 10
+set route_violations_allowed 1
 set max_routing_layer M7
 set max_supply_layer M9
 

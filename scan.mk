@@ -1,6 +1,6 @@
 # Scan shift and capture simulation of the gate-level netlists
 
-.PHONY: scan_sim scan_sim_slice scan_sim_top scan_sim_fails scan_shift_vcd
+.PHONY: scan_sim scan_sim_slice scan_sim_top scan_sim_fails scan_shift_vcd scan_shift_vcd_slice scan_shift_vcd_top
 
 SCAN_DIR := build/scan_sim
 SCAN_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
@@ -68,8 +68,13 @@ scan_sim_fails:
 	@echo "[scan_sim] the open clock gates failed in capture as they should"
 
 # Twenty cycles of steady shift with 0101 in every chain, dumped for shift power
-scan_shift_vcd:
+scan_shift_vcd: scan_shift_vcd_slice scan_shift_vcd_top
+
+scan_shift_vcd_slice:
+	$(call scan_netlist,$(SCAN_SLICE_DB),$(SCAN_SLICE_NETLIST))
+	$(SCAN_SIM) $(SCAN_SLICE_RUN) --work $(SCAN_DIR)/vbw_slice --vcd $(SCAN_DIR)/vbw_slice_shift.vcd
+
+scan_shift_vcd_top:
 	$(call scan_netlist,$(SCAN_SLICE_DB),$(SCAN_SLICE_NETLIST))
 	$(call scan_netlist,$(SCAN_TOP_DB),$(SCAN_TOP_NETLIST))
-	$(SCAN_SIM) $(SCAN_SLICE_RUN) --work $(SCAN_DIR)/vbw_slice --vcd $(SCAN_DIR)/vbw_slice_shift.vcd
 	$(SCAN_SIM) $(SCAN_TOP_RUN) --work $(SCAN_DIR)/vbw_top --vcd $(SCAN_DIR)/vbw_top_shift.vcd

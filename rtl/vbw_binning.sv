@@ -164,8 +164,17 @@ module vbw_binning import vbw_pkg::*; (
     .frame_done           (frame_done)
   );
 
+  // Start the checks at the first reset
+  // Before it the registers hold whatever power-up left, and a check of them would fail for no fault.
+  logic checking = 1'b0;
+  always_ff @(posedge clock[0]) begin
+    if (reset[0]) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Grant check
-  double_grant: assert property (@(posedge clock[0]) disable iff (reset[0])
+  double_grant: assert property (@(posedge clock[0]) disable iff (reset[0] || !checking)
     lane_granted_twice == '0);
 
 endmodule

@@ -211,14 +211,23 @@ module vbw_binning_bank
     .write_data    (ram_write_data)
   );
 
+  // Start the checks at the first reset
+  // Before it the registers hold whatever power-up left, and a check of them would fail for no fault.
+  logic checking = 1'b0;
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Protocol checks
-  request_during_control: assert property (@(posedge clock) disable iff (reset)
+  request_during_control: assert property (@(posedge clock) disable iff (reset || !checking)
     !((control_zero || control_read) && any));
-  zero_over_count_write: assert property (@(posedge clock) disable iff (reset)
+  zero_over_count_write: assert property (@(posedge clock) disable iff (reset || !checking)
     !(control_zero && (stage_valid || write_valid)));
-  pass_read_over_count_write: assert property (@(posedge clock) disable iff (reset)
+  pass_read_over_count_write: assert property (@(posedge clock) disable iff (reset || !checking)
     !(control_read && (stage_valid || write_valid)));
-  grant_outside_bank: assert property (@(posedge clock) disable iff (reset)
+  grant_outside_bank: assert property (@(posedge clock) disable iff (reset || !checking)
     (grant & ~hit) == '0);
 
 endmodule

@@ -276,14 +276,23 @@ module vbw_binning_control
     end
   end
 
+  // Start the checks at the first reset
+  // Before it the registers hold whatever power-up left, and a check of them would fail for no fault.
+  logic checking = 1'b0;
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Protocol checks
-  pass_over_frame_end: assert property (@(posedge clock) disable iff (reset)
+  pass_over_frame_end: assert property (@(posedge clock) disable iff (reset || !checking)
     !(pass_start && frame_end_sent != '0));
-  pass_during_bist: assert property (@(posedge clock) disable iff (reset)
+  pass_during_bist: assert property (@(posedge clock) disable iff (reset || !checking)
     !(pass_active && bist_active));
-  pass_during_clear: assert property (@(posedge clock) disable iff (reset)
+  pass_during_clear: assert property (@(posedge clock) disable iff (reset || !checking)
     !((read_valid || zero_pending) && clearing));
-  final_with_reads: assert property (@(posedge clock) disable iff (reset)
+  final_with_reads: assert property (@(posedge clock) disable iff (reset || !checking)
     !(pass_final && (read_valid || ram_valid || count_valid || prefix_valid)));
 
 endmodule

@@ -436,25 +436,34 @@ module vbw_binning_lane
     end
   end
 
+  // Start the checks at the first reset
+  // Before it the registers hold whatever power-up left, and a check of them would fail for no fault.
+  logic checking = 1'b0;
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Protocol checks
-  receive_overflow: assert property (@(posedge clock) disable iff (reset)
+  receive_overflow: assert property (@(posedge clock) disable iff (reset || !checking)
     !(smp_valid && receive_valid && buffer_full));
-  grant_without_request: assert property (@(posedge clock) disable iff (reset)
+  grant_without_request: assert property (@(posedge clock) disable iff (reset || !checking)
     !(granted && request_hit == '0));
-  request_mismatch: assert property (@(posedge clock) disable iff (reset)
+  request_mismatch: assert property (@(posedge clock) disable iff (reset || !checking)
     request_hit == ((pending != '0 && request_record[REC_KIND] == REC_SAMPLE_KIND
                      && reserved != OFFSET_COUNT_BITS'(OFFSET_DEPTH))
                     ? BANKS'(1) << request_record[REC_MATERIAL +: BANK_BITS] : BANKS'(0)));
-  release_outside_frame_end: assert property (@(posedge clock) disable iff (reset)
+  release_outside_frame_end: assert property (@(posedge clock) disable iff (reset || !checking)
     !(pass_release && !frame_end_reached));
-  release_before_last_base: assert property (@(posedge clock) disable iff (reset)
+  release_before_last_base: assert property (@(posedge clock) disable iff (reset || !checking)
     !(pass_release && reserved != offset_count));
-  offset_overflow: assert property (@(posedge clock) disable iff (reset)
+  offset_overflow: assert property (@(posedge clock) disable iff (reset || !checking)
     !(offset_write && !pop && offset_count == OFFSET_COUNT_BITS'(OFFSET_DEPTH)));
-  offset_without_record: assert property (@(posedge clock) disable iff (reset)
+  offset_without_record: assert property (@(posedge clock) disable iff (reset || !checking)
     !(record_free && (stored == '0
       || head_record[REC_KIND] != (head_kind == ENTRY_FRAME_END_KIND))));
-  base_outside_frame_end: assert property (@(posedge clock) disable iff (reset)
+  base_outside_frame_end: assert property (@(posedge clock) disable iff (reset || !checking)
     !(pop && head_kind == ENTRY_BASE_KIND
       && (stored == '0 || head_record[REC_KIND] != REC_FRAME_END_KIND)));
 

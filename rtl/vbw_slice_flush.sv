@@ -250,9 +250,18 @@ module vbw_slice_flush
   // Spend a returning credit in the cycle in which it arrives, which takes one register out of the record credit loop
   assign credit_ready = credit_count != '0 || credit_return;
 
+  // Start the checks at the first reset
+  // Before it the registers hold whatever power-up left, and a check of them would fail for no fault.
+  logic checking = 1'b0;
+  always_ff @(posedge clock) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Check that the top never returns more credits than it was given
   always_ff @(posedge clock) begin
-    if (!rst && credit_return && !take) begin
+    if (checking && !rst && credit_return && !take) begin
       assert (credit_count != CREDIT_BITS'(RECEIVE_DEPTH));
     end
   end

@@ -77,9 +77,18 @@ module vbw_slice_queue
     end
   end
 
+  // Start the checks at the first reset
+  // Before it the registers hold whatever power-up left, and a check of them would fail for no fault.
+  logic checking = 1'b0;
+  always_ff @(posedge clock) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Check the credit protocol: the top writes only while an entry is free
   always_ff @(posedge clock) begin
-    if (!rst && write_valid) begin
+    if (checking && !rst && write_valid) begin
       assert (!tail_valid || take);
     end
   end

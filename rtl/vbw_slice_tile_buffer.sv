@@ -76,9 +76,18 @@ module vbw_slice_tile_buffer
     );
   end
 
+  // Start the checks at the first reset
+  // Before it the registers hold whatever power-up left, and a check of them would fail for no fault.
+  logic checking = 1'b0;
+  always_ff @(posedge clock) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Check that stage C never writes the entry that stage R reads, so no forward path is needed
   always_ff @(posedge clock) begin
-    if (!rst && read_valid && compare_valid) begin
+    if (checking && !rst && read_valid && compare_valid) begin
       assert (read_entry != compare_entry);
     end
   end

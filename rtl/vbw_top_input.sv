@@ -164,7 +164,16 @@ module vbw_top_input
     assign head_data[HIGH:LOW] = head_bits;
   end
 
+  // Start the checks at the first reset
+  // Before it the registers hold whatever power-up left, and a check of them would fail for no fault.
+  logic checking = 1'b0;
+  always_ff @(posedge clock[0]) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Check that the skid entry never overflows
-  assert property (@(posedge clock[0]) disable iff (reset) !(skid_load && skid_valid));
+  assert property (@(posedge clock[0]) disable iff (reset || !checking) !(skid_load && skid_valid));
 
 endmodule

@@ -71,8 +71,17 @@ module vbw_top_steering
 
     assign slice_valid[i] = valid;
 
+    // Start the checks at the first reset
+    // Before it the registers hold whatever power-up left, and a check of them would fail for no fault.
+    logic checking = 1'b0;
+    always_ff @(posedge clock[i / 2]) begin
+      if (reset[i / 2]) begin
+        checking <= 1'b1;
+      end
+    end
+
     // Check that a credit returns only to a slice that used it
-    assert property (@(posedge clock[i / 2]) disable iff (reset[i / 2]) !(taken && credit == CREDIT_BITS'(QUEUE_DEPTH) && !send[i]));
+    assert property (@(posedge clock[i / 2]) disable iff (reset[i / 2] || !checking) !(taken && credit == CREDIT_BITS'(QUEUE_DEPTH) && !send[i]));
   end
 
   // Broadcast the packet, split over the four clock groups

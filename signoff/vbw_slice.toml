@@ -19,6 +19,11 @@ sdc = ["constraints/vbw_slice.shift.sdc"]
 name = "capture"
 sdc = ["constraints/vbw_slice.capture.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["tri_data[318]", "tri_data[319]"]
+reason = "packet bits 319:318 are reserved: setup drives them to zero and the slice ignores them"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

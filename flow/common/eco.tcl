@@ -17,6 +17,10 @@ foreach session_corner $session_corners {
   read_spef -corner $session_corner $build_dir/5_route.spef
 }
 unset_case_analysis [get_ports $scan_enable_port]
+
+# Time the scan enable's hold as capture mode does, from the mean clock arrival, so that its hold is repaired too
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival [get_name [lindex [all_clocks] 0]]] -min 0 [get_ports $scan_enable_port]
 puts "ECO: timing before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -27,7 +31,9 @@ set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set setup_needed [expr {$setup_slack < [sta::time_ui_sta $eco_setup_margin]}]
 set hold_needed [expr {$hold_slack < [sta::time_ui_sta $eco_hold_margin]}]
-if {!$setup_needed && !$hold_needed} {
+set slew_violations [sta::max_slew_violation_count]
+puts "ECO: $slew_violations pins over their slew limit"
+if {!$setup_needed && !$hold_needed && !$slew_violations} {
   puts "ECO: nothing to repair"
   set_case_analysis 0 [get_ports $scan_enable_port]
   write_db $build_dir/5_eco.odb
@@ -52,6 +58,7 @@ foreach inst $fillers {
   odb::dbInst_destroy $inst
 }
 global_route -start_incremental
+repair_design
 if {$setup_needed} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }

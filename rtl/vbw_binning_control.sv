@@ -276,11 +276,14 @@ module vbw_binning_control
     end
   end
 
-  // Start the checks at the first reset
-  // Before it the registers hold whatever power-up left, and a check of them would fail for no fault.
+  // Start the checks once a reset has held for two edges
+  // Before it the registers hold whatever power-up left, and a check of them would fail for no fault. A single
+  // edge of reset can also come from the power-up state of the reset registers themselves.
+  logic reset_seen = 1'b0;
   logic checking = 1'b0;
   always_ff @(posedge clock) begin
-    if (reset) begin
+    reset_seen <= reset;
+    if (reset && reset_seen) begin
       checking <= 1'b1;
     end
   end

@@ -250,11 +250,14 @@ module vbw_slice_flush
   // Spend a returning credit in the cycle in which it arrives, which takes one register out of the record credit loop
   assign credit_ready = credit_count != '0 || credit_return;
 
-  // Start the checks at the first reset
-  // Before it the registers hold whatever power-up left, and a check of them would fail for no fault.
+  // Start the checks once a reset has held for two edges
+  // Before it the registers hold whatever power-up left, and a check of them would fail for no fault. A single
+  // edge of reset can also come from the power-up state of the reset registers themselves.
+  logic reset_seen = 1'b0;
   logic checking = 1'b0;
   always_ff @(posedge clock) begin
-    if (rst) begin
+    reset_seen <= rst;
+    if (rst && reset_seen) begin
       checking <= 1'b1;
     end
   end

@@ -71,11 +71,14 @@ module vbw_top_steering
 
     assign slice_valid[i] = valid;
 
-    // Start the checks at the first reset
-    // Before it the registers hold whatever power-up left, and a check of them would fail for no fault.
+    // Start the checks once a reset has held for two edges
+    // Before it the registers hold whatever power-up left, and a check of them would fail for no fault. A single
+    // edge of reset can also come from the power-up state of the reset registers themselves.
+    logic reset_seen = 1'b0;
     logic checking = 1'b0;
     always_ff @(posedge clock[i / 2]) begin
-      if (reset[i / 2]) begin
+      reset_seen <= reset[i / 2];
+      if (reset[i / 2] && reset_seen) begin
         checking <= 1'b1;
       end
     end

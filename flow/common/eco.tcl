@@ -58,7 +58,7 @@ foreach inst $fillers {
   odb::dbInst_destroy $inst
 }
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco_slew_margin
 if {$setup_needed} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }

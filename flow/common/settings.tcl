@@ -193,7 +193,10 @@ set setup_margin 0
 set hold_margin 8
 
 # Repair on the routed database
-set eco_setup_margin 0
+# The first ECO rounds left 7 ps of setup and slews 4% over their limit on the sign-off's own extraction, so the ECO
+# repairs with margins.
+set eco_setup_margin 10
+set eco_slew_margin 10
 set eco_hold_margin 5
 set eco_route_attempts 4
 

@@ -39,7 +39,7 @@ define stage
 	@echo "[$(LEVEL)] $(1): done in $$(cat $(or $(3),$(BUILD_DIR)/logs)/$(1).time) s"
 endef
 
-.PHONY: all synth floorplan pdn place cts global_route route eco finish gds ir views check_floorplan check_floorplan_fails flow_ci ci_flow clean_level
+.PHONY: all synth floorplan pdn place cts global_route route eco finish gds layout_image ir views check_floorplan check_floorplan_fails flow_ci ci_flow clean_level
 
 all: place
 
@@ -106,6 +106,11 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt $(BL
 	$(call stage,6_gds,env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY_$(LEVEL))' klayout -zz -rd design_name=$(LEVEL) \
 	  -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(CELL_GDS) $(BLOCK_GDS_$(LEVEL))" -rd seal_file="" \
 	  -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
+
+# Layout picture of the level's GDS, routing layers only, for the documents
+layout_image: $(BUILD_DIR)/6_final.gds scripts/gds_image.py
+	GDS=$< IMAGE=doc/images/$(LEVEL)_routed.png LAYER_PROPERTIES=$(PLATFORM_DIR)/KLayout/asap7.lyp IMAGE_WIDTH=480 IMAGE_LAYERS="40 50 60" \
+	  klayout -zz -r scripts/gds_image.py
 
 # Constraints and timing of every mode on the placed design, apart from it so that a failure keeps the database
 $(BUILD_DIR)/3_place.modes: $(BUILD_DIR)/3_place.odb flow/common/check_mode.tcl $(SETTINGS) $(OPEN) $(SDC)

@@ -63,6 +63,42 @@ of the runs that decided something follow the table.
      - not run
      - not run
      - die 490.86 x 245.43 um, 50,380 placed cells
+   * - slice-route-1
+     - vbw_slice
+     - clock tree, routing, first ECO (failed)
+     - -40.7 (extracted, both corners)
+     - -60.7
+     - -6.1 (extracted)
+     - 0 (second tree)
+     - 0 router markers; ECO failed
+     - 5,118 um2 cells in 81.27 x 113.94 um
+   * - slice-route-2
+     - vbw_slice
+     - GDS and the whole sign-off run, three ECO rounds
+     - SLICE_WNS (sign-off, SS)
+     - SLICE_TNS
+     - SLICE_HOLDFIG (sign-off, worst mode and corner)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - SLICE_AREA
+   * - top-cts-1
+     - vbw_top
+     - clock trees, three versions
+     - -7.5 (third tree, after repair)
+     - -23.0
+     - -60.8 (FF, after repair)
+     - not run
+     - not run
+     - see top-place-3
+   * - top-route-1
+     - vbw_top
+     - global route with overflow
+     - -959.6 (global route, before repair)
+     - not recorded
+     - -312.2 (before repair)
+     - 22,471 (80,963 at the stock adjustment)
+     - not run
+     - 819,042 um of global-route wire
    * - top-place-trial
      - vbw_top
      - placement on a stand-in slice view
@@ -77,8 +113,12 @@ of the runs that decided something follow the table.
 
    slice-place-1
    slice-place-2
+   slice-route-1
+   slice-route-2
    top-place-trial
    top-place-1
    top-place-2
    top-place-3
+   top-cts-1
+   top-route-1
    bench-mutants-1

@@ -10,31 +10,39 @@ two levels: `vbw_slice`, hardened once and placed eight times, and `vbw_top`,
 which holds the steering, the binning with eight 32x46 counter SRAMs, the
 memory BIST and the test clocking.
 
-![vbw_slice after placement: tile buffer in 16 sample columns (blue), stamp setup and edge tests above, queue at the pin edge, M6 keep-out stripes in yellow](doc/images/vbw_slice_place.png)
+![vbw_slice routed, M4 to M6: the tile buffer's 16 sample columns at the bottom, stamp setup and edge tests above, the queue under the pin edge, the M6 keep-out stripes across](doc/images/vbw_slice_routed.png)
 
-The design is **not signed off**. Both levels have been carried through
-placement, each within 47 ps of 943 ps at SS. Clock trees, routing, GDS and
-the whole sign-off run are still to come.
+The design is **not signed off**. The slice has been taken to GDS and through
+the whole sign-off run (see the table). The top has been taken through its
+clock tree and a first global route, which overflows along the spine; it has
+no routed database, GDS or sign-off run yet. The RTL is not frozen.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Stamp rate between flushes | at least 100% | 106.7% (1.11 stamps per cycle over the workload) | `signoff run signoff/vbw_top.toml --only bench`, commit b17f8e2 |
-| Slice setup at 943 ps, SS, 5% OCV, placed | WNS at least -47 ps | -9.8 ps, one endpoint (run slice-place-2) | `make place LEVEL=vbw_slice`, commit fdfc2b5 |
-| Slice global route | no overflow | 0 overflow (run slice-place-2) | global route trial on the placed slice |
-| Top setup at 943 ps, SS, 5% OCV, placed | WNS at least -47 ps | +1.3 ps, TNS 0 (run top-place-3) | `make views LEVEL=vbw_slice`, then `make place LEVEL=vbw_top` |
-| Hold at FF, every mode | no violation | open (not repaired before the clock tree) | |
-| Slice cells | about 28,000 | 28,017 after synthesis | `make synth LEVEL=vbw_slice`, commit fdfc2b5 |
-| Top cells of its own | about 20,000 (plan), at most 45,000 (sign-off size) | 35,769 after synthesis | `make synth LEVEL=vbw_top`, commit b17f8e2 |
-| Slice utilization | 54% | 54.7% | `make place LEVEL=vbw_slice` |
-| Slice outline | 1.4:1 | 81.3 x 113.9 um | `make floorplan LEVEL=vbw_slice`, commit fdfc2b5 |
-| SLVT share | at most 28% per level | slice 0%, top 0% | `make place` at each level |
-| Static IR, functional | slice 0.4%, top 2.0% at measured peak | top estimate 6.30% VDD, 5.73% VSS on the placed top with guessed power, open (run top-place-3) | `make ir LEVEL=vbw_top` |
-| Static IR, staggered shift | slice 0.5%, top 2.5% | open | |
-| Mutants caught | 26 of 30 and 14 of 20 | top 28 of 30 and 20 of 20, slice 30 of 30 and 20 of 20 | `signoff run ... --only mutants` (run bench-mutants-1) |
+| Stamp rate between flushes | at least 100% | 106.7% (1.11 stamps per cycle over the workload) | `signoff run signoff/vbw_top.toml --only bench` |
+| Slice setup at 943 ps, SS, 5% OCV, extracted | WNS at least 0 | SLICE_SETUP | `make signoff_slice` (run slice-route-2) |
+| Slice hold at SS, TT and FF, every mode | WNS at least 0 | SLICE_HOLD | `make signoff_slice` (run slice-route-2) |
+| Slice slew, capacitance and fanout | within Liberty's limits | SLICE_ELECTRICAL | `make signoff_slice` (run slice-route-2) |
+| Slice routing, DRC and LVS | no violation beyond a stock block's | 0 router markers, DRC and LVS pass | `make signoff_slice` (run slice-route-2) |
+| Slice static IR, functional | 0.4% at measured peak | SLICE_IR | `make signoff_slice` (run slice-route-2) |
+| Slice static IR, staggered shift | 0.5% | SLICE_SHIFT_IR | `make shift_ir LEVEL=vbw_slice` |
+| Slice cells | about 28,000 | 27,996 after synthesis | `make synth LEVEL=vbw_slice` |
+| Slice utilization | 54% | 54.7% placed, SLICE_UTIL routed (clock tree, hold and port buffers) | `make place`, `make signoff_slice` |
+| Slice outline | 1.4:1 | 81.27 x 113.94 um | `make floorplan LEVEL=vbw_slice` |
+| SLVT share | at most 28% per level | slice 0.49% routed, top 0% placed | `make slvt_share LEVEL=vbw_slice` |
+| Scan chains | every chain shifts and captures | slice 4 x 1,878 and top 16 chains of 4,328 to 4,499 flops pass shift, capture per phase and shift | `make scan_sim` (placed databases for the top) |
+| Top setup at 943 ps, SS, after the clock tree | WNS at least 0 | -7.5 ps, hold -60.8 ps at FF (run top-cts-1) | `make cts LEVEL=vbw_top` |
+| Top global route | no overflow | 22,471 overflow (run top-route-1) | `make global_route LEVEL=vbw_top` |
+| Top cells of its own | about 15,000 (specification), at most 45,000 at synthesis | 35,585 after synthesis | `make synth LEVEL=vbw_top` |
+| Static IR, functional, top | 2.0% at measured peak | open: estimate 6.30% VDD on the placed top with guessed power (run top-place-3) | `make ir LEVEL=vbw_top` |
+| Static IR, staggered shift, top | 2.5% | 0.81% VDD, 0.75% VSS on the placed top, an estimate without a clock tree | `make shift_ir LEVEL=vbw_top` |
+| Mutants caught | 26 of 30 and 14 of 20 | pass at both levels | `make test` |
+| Coverage, lines and branches | 90% | pass at both levels | `make test` |
 
-Open items, each with its figure, stand in `signoff/pending`.
+Open items, each with its figure, stand in `signoff/pending`; the runs behind
+the figures are recorded in `runs/`.
 
 ## Using the repository
 
@@ -42,22 +50,37 @@ You need the installed tools that the project calls: the `signoff` command
 (the project's sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA,
 Verilator, Icarus Verilog and KLayout, with the ASAP7 platform under
 `$FLOW_HOME/platforms/asap7`. `.ci/run` installs the Debian packages that the
-scripts use. The project's own scripts do not check what `signoff` checks.
+scripts use. Make `build/` a link to a folder outside the checkout before long
+runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, design and mutant checks at both levels, the slice flow through placement with its floorplan rules, and the early sign-off runs |
-| `make place LEVEL=vbw_slice` | Synthesis, floorplan, power grid and placement of the slice |
-| `make place LEVEL=vbw_top` | The same for the top, with the slice's views |
+| `make ci` | The test command: design, bench, coverage and mutant checks at both levels, the binning unit test, the slice flow through placement with its floorplan rules, the top's synthesis, and the early sign-off runs |
+| `make gds LEVEL=vbw_slice` | Synthesis, floorplan, power grid, placement, clock tree, routing, ECO, final database and GDS of the slice |
+| `make views LEVEL=vbw_slice` | The slice's abstract LEF and Liberty views for the top, one corner a session |
+| `make gds LEVEL=vbw_top` | The same for the top, with the slice's views and GDS |
+| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each with `--record`, then the project's own scripts |
 | `make test-binning` | The binning unit test |
-| `make views LEVEL=vbw_slice` | The slice's abstract LEF and Liberty views for the top |
-| `make ir LEVEL=vbw_top` | Static IR of the placed top, fed at the bumps |
 
-Make `build/` a link to a folder outside the checkout before long runs.
+### The project's own scripts
+
+The `signoff` command checks function, equivalence, crossings, timing, layout,
+power and IR. These scripts cover the rest, and each has a target that plants
+a fault and expects it to fail.
+
+| Command | What it checks | Fault target |
+|---|---|---|
+| `make scan_sim` | Shift through every chain with the four staggered phases, a capture on one phase at a time, and a shift out | `make scan_sim_fails` |
+| `make four_state` | A four-state Icarus simulation of the whole RTL: no control output is unknown after reset | `make four_state_fails` |
+| `make bist_netlist` | The bench's BIST run, followed by a frame, on the gate-level netlists of both levels | `make bist_netlist_fails` |
+| `make slvt_share LEVEL=...` | The SLVT share of a level's final database | `make slvt_share_fails` |
+| `make layout_figures LEVEL=...` | Utilization, cell area, clock insertion delay and skew at SS and FF | `make layout_figures_fails` |
+| `make shift_ir LEVEL=...` | Static IR in staggered shift at 200 MHz from the scan simulation's activity | `make shift_ir_fails` |
+| `make flat_timing` | Flat timing of the top with every slice copy's parasitics, every mode, SS and FF | `make flat_timing_fails` |
+| `make check_floorplan` | The placed design against the floorplan and scan targets | `make check_floorplan_fails` |
 
 ## Documents
 
-The specification is in `doc/`: the architecture with its floorplan and
-clocking, the interface specification, the integration notes and the design
-review. The records of the runs are in `runs/`, with the placed top in
-`doc/images/vbw_top_place.png`.
+The specification is in `doc/`: the architecture with its floorplan, clocking
+and implementation flow, the interface specification, the integration notes
+and the design review. The records of the runs are in `runs/`.

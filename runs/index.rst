@@ -75,12 +75,12 @@ of the runs that decided something follow the table.
    * - slice-route-2
      - vbw_slice
      - GDS and the whole sign-off run, three ECO rounds
-     - SLICE_WNS (sign-off, SS)
-     - SLICE_TNS
-     - SLICE_HOLDFIG (sign-off, worst mode and corner)
+     - -1.5 (sign-off, SS)
+     - -2.3
+     - +7.0 (sign-off, worst mode and corner)
      - 0
      - 0 router markers, DRC and LVS pass
-     - SLICE_AREA
+     - 5,123 um2 cells, 59.1% of the core
    * - top-cts-1
      - vbw_top
      - clock trees, three versions

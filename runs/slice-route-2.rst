@@ -33,18 +33,33 @@ with a 10 ps setup margin and a 10% slew margin.
 =====================  ============  ============  ============
 Figure                 first run     second run    third run
 =====================  ============  ============  ============
-Setup, SS (ps)         -8.1          -7.2          RUN3_SETUP
-Hold, worst mode (ps)  -11.1         +6.8          RUN3_HOLD
-Pins over slew         226           17            RUN3_SLEW
-Gatesim runs passing   0 of 18       9 of 18       RUN3_GATESIM
-Utilization            59.0%         59.1%         RUN3_UTIL
-Power, workload        3.33 mW       3.33 mW       RUN3_POWER
-IR drop                0.31%         0.31%         RUN3_IR
+Setup, SS (ps)         -8.1          -7.2          -1.5
+Hold, worst mode (ps)  -11.1         +6.8          +7.0
+Pins over slew         226           17            20
+Gatesim runs passing   0 of 18       9 of 18       18 of 18
+Utilization            59.0%         59.1%         59.1%
+Power, workload        3.33 mW       3.33 mW       3.33 mW
+IR drop                0.31%         0.31%         0.31%
 =====================  ============  ============  ============
 
-Clock figures of the second run: mean insertion 272 ps at SS, skew 81 ps,
-port skew 46 ps against 47 ps (5% of the period), clock slew 54 ps. The
-project's own scripts on the same database: ``make slvt_share`` 0.49% SLVT,
-``make scan_sim_slice`` four chains of 1,878 flops pass shift, capture and
-shift, ``make shift_ir LEVEL=vbw_slice`` 0.41% VDD and 0.42% VSS against 0.5%
-(on the placed slice, with that database's shift dump).
+The third run (``signoff run signoff/vbw_slice.toml --record``, whose figures
+now stand in runs/signoff.csv) passed 24 checks and missed two:
+
+::
+
+   fail setup/func/SS: -0.001465 ns (at least 0), tri_valid to u_queue/u_tail_gate.u_gate/ENA; 2 of 15115 endpoints miss
+   fail slew/func/FF: 20 pins over; worst u_buffer.lane_column[13].u_lane/stored_depth[17]_reg/SE 0.3424 ns (at most 0.32)
+
+The ECO's own timer had both met (setup +11.4 ps on that path, no slew over
+the limit less 10%), so its parasitics or its scan enable driver differ from
+the sign-off's on these nets; the cause was not found in this run. Clock
+figures of the third run: mean insertion 272 ps at SS, skew 81 ps, port skew
+46 ps against 47 ps (5% of the period), clock slew 54 ps against 60 ps.
+
+The project's own scripts on the same database: ``make slvt_share
+LEVEL=vbw_slice`` 0.54% SLVT, ``make scan_sim_slice`` four chains of 1,878
+flops pass shift, capture and shift, ``make shift_ir LEVEL=vbw_slice`` 0.38%
+VDD and 0.37% VSS against 0.5% at 10.2 mW of shift power, and ``make
+layout_figures LEVEL=vbw_slice`` fails on utilization: 58.6% of the core
+against the floorplan's 54%, since the clock tree, the hold buffers and the
+port buffers came after the core was sized (54.7% when placed).

@@ -12,9 +12,16 @@ foreach {layer adjustment} $routing_layer_adjustments {
 }
 
 # Route globally and stop on overflow, unless the level lets the detailed router take it
+# With overflow left, the router would give up the clock roots' double spacing one net per round of iterations,
+# so those nets lose it beforehand.
 set grt_options {}
 if {$grt_allow_congestion} {
   lappend grt_options -allow_congestion
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
 }
 global_route {*}$grt_options \
   -congestion_iterations $grt_congestion_iterations \

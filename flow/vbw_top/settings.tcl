@@ -136,7 +136,7 @@ set place_max_displacement {800 450}
 # the pin band and the keep-out stripes as drawn. Whatever it leaves stands as a routing miss.
 set routing_adjustment 0.10
 set grt_allow_congestion 1
-set grt_congestion_iterations 30
+set grt_congestion_iterations 10
 # The detailed router stops after ten passes on this first pass, and the markers it leaves are counted as the routing
 # miss, so that the rest of the sign-off can judge the layout.
 set drt_end_iteration 10

@@ -52,7 +52,11 @@ now stand in runs/signoff.csv) passed 24 checks and missed two:
 
 The ECO's own timer had both met (setup +11.4 ps on that path, no slew over
 the limit less 10%), so its parasitics or its scan enable driver differ from
-the sign-off's on these nets; the cause was not found in this run. Clock
+the sign-off's on these nets. The slow pins hang on one net, driven by a
+repair buffer (``wire2981``, BUFx16f) with 51 loads and 74 fF, and read
+worse at FF (0.342 ns) than at SS (0.328 ns), so the ECO's repair, which
+judged slew at the slow corner, may not have seen them; this was not
+confirmed in this run. Clock
 figures of the third run: mean insertion 272 ps at SS, skew 81 ps, port skew
 46 ps against 47 ps (5% of the period), clock slew 54 ps against 60 ps.
 

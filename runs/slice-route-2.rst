@@ -54,9 +54,13 @@ The ECO's own timer had both met (setup +11.4 ps on that path, no slew over
 the limit less 10%), so its parasitics or its scan enable driver differ from
 the sign-off's on these nets. The slow pins hang on one net, driven by a
 repair buffer (``wire2981``, BUFx16f) with 51 loads and 74 fF, and read
-worse at FF (0.342 ns) than at SS (0.328 ns), so the ECO's repair, which
-judged slew at the slow corner, may not have seen them; this was not
-confirmed in this run. Clock
+worse at FF (0.342 ns) than at SS (0.328 ns), A session with both corners and the sign-off's own
+parasitics shows the cause: the buffer's output slew is about 9 ps, and the
+loads 43 um away in the lane column see 320 to 342 ps over only 15 fF of wire,
+so the routed wire's resistance, not the drive, makes the slew.
+``repair_design`` in that session finds the net and changes nothing. A buffer
+beside the far loads, or a route on higher layers for this net, is the next
+step; neither was tried in this run. Clock
 figures of the third run: mean insertion 272 ps at SS, skew 81 ps, port skew
 46 ps against 47 ps (5% of the period), clock slew 54 ps against 60 ps.
 

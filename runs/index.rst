@@ -74,10 +74,10 @@ of the runs that decided something follow the table.
      - 5,118 um2 cells in 81.27 x 113.94 um
    * - slice-route-2
      - vbw_slice
-     - GDS and the whole sign-off run, three ECO rounds
-     - -1.5 (sign-off, SS)
-     - -2.3
-     - +7.0 (sign-off, worst mode and corner)
+     - GDS and the whole sign-off run, four ECO rounds
+     - +3.7 (sign-off, SS)
+     - 0
+     - +6.9 (sign-off, worst mode and corner)
      - 0
      - 0 router markers, DRC and LVS pass
      - 5,123 um2 cells, 59.1% of the core

@@ -30,20 +30,19 @@ checks; setup still missed by 7.2 ps on the same two endpoints, and 17 scan
 enable pins in lane 13 were at 0.333 ns against 0.32. The ECO then repaired
 with a 10 ps setup margin and a 10% slew margin.
 
-=====================  ============  ============  ============
-Figure                 first run     second run    third run
-=====================  ============  ============  ============
-Setup, SS (ps)         -8.1          -7.2          -1.5
-Hold, worst mode (ps)  -11.1         +6.8          +7.0
-Pins over slew         226           17            20
-Gatesim runs passing   0 of 18       9 of 18       18 of 18
-Utilization            59.0%         59.1%         59.1%
-Power, workload        3.33 mW       3.33 mW       3.33 mW
-IR drop                0.31%         0.31%         0.31%
-=====================  ============  ============  ============
+=====================  ==========  ==========  ==========  ==========
+Figure                 first run   second run  third run   fourth run
+=====================  ==========  ==========  ==========  ==========
+Setup, SS (ps)         -8.1        -7.2        -1.5        +3.7
+Hold, worst mode (ps)  -11.1       +6.8        +7.0        +6.9
+Pins over slew         226         17          20          20
+Gatesim runs passing   0 of 18     9 of 18     18 of 18    18 of 18
+Utilization            59.0%       59.1%       59.1%       59.1%
+Power, workload        3.33 mW     3.33 mW     3.33 mW     3.33 mW
+IR drop                0.31%       0.31%       0.31%       0.31%
+=====================  ==========  ==========  ==========  ==========
 
-The third run (``signoff run signoff/vbw_slice.toml --record``, whose figures
-now stand in runs/signoff.csv) passed 24 checks and missed two:
+The third run passed 24 checks and missed two:
 
 ::
 
@@ -71,3 +70,13 @@ VDD and 0.37% VSS against 0.5% at 10.2 mW of shift power, and ``make
 layout_figures LEVEL=vbw_slice`` fails on utilization: 58.6% of the core
 against the floorplan's 54%, since the clock tree, the hold buffers and the
 port buffers came after the core was sized (54.7% when placed).
+
+A fourth ECO round repaired with a 25 ps setup margin, to cover the 13 ps by
+which the ECO's own extraction read that path better than the sign-off's, and
+gained a step that buffers the far loads of any net over 90% of its slew
+limit. The fourth run (``signoff run signoff/vbw_slice.toml --record``, whose
+figures stand in runs/signoff.csv) passed 24 checks, met setup (+3.7 ps) and
+hold (+6.9 ps) in every mode and corner, and missed only the slew on the same
+20 pins. The far-load step found no such net on the ECO's own extraction, so
+it changed nothing there: the slew miss stays open until the ECO sees the
+wire as the sign-off does.

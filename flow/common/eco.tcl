@@ -59,6 +59,40 @@ foreach inst $fillers {
 }
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin
+
+# Give the far loads of a net still near its slew limit a buffer beside them
+# repair_design leaves a net whose driver is fast and whose wire is slow: on the slice one scan enable net read
+# 0.34 ns at its far loads with 9 ps at its driver. A buffer at the loads' centre takes their capacitance off the wire.
+set_max_transition [expr {$eco_far_load_share * [sta::time_sta_ui 320e-12]}] [current_design]
+tee -quiet -variable slew_report {report_check_types -max_slew -violators -format end}
+set far_loads {}
+foreach line [split $slew_report "\n"] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    set pin [get_pins $pin_name]
+    if {[get_property $pin direction] eq "input"} {
+      dict lappend far_loads [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set far_load_count 0
+dict for {net_name pins} $far_loads {
+  if {[llength $pins] < 2} {
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+  set index [incr far_load_count]
+  insert_buffer -buffer_cell $eco_far_load_buffer -load_pins $pins -location $location \
+    -buffer_name far_load_buffer_$index -net_name far_load_net_$index
+  puts "ECO: buffered [llength $pins] far loads of $net_name at $location"
+}
 if {$setup_needed} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }

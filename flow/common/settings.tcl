@@ -193,10 +193,12 @@ set setup_margin 0
 set hold_margin 8
 
 # Repair on the routed database
-# The first ECO rounds left 7 ps of setup and slews 4% over their limit on the sign-off's own extraction, so the ECO
-# repairs with margins.
-set eco_setup_margin 10
+# The ECO's own extraction reads setup about 13 ps better and slew lower than the sign-off's, so it repairs with
+# margins: the third round missed setup by 1.5 ps where its own timer read +11.4 ps.
+set eco_setup_margin 25
 set eco_slew_margin 10
+set eco_far_load_share 0.9
+set eco_far_load_buffer BUFx4_ASAP7_75t_L
 set eco_hold_margin 5
 set eco_route_attempts 4
 

@@ -8,7 +8,7 @@ SHELL := /bin/bash
 LEVEL ?= vbw_slice
 BUILD_DIR ?= build/$(LEVEL)
 RTL_DIR ?= rtl
-export LEVEL BUILD_DIR RTL_DIR
+export LEVEL BUILD_DIR RTL_DIR THREADS
 
 # Tools, at most four threads each
 PYTHON_EXE ?= python3
@@ -76,16 +76,23 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_global_route.odb flow/common/detail_rou
 	$(call stage,5_route,env CORNERS="slow fast" $(OPENROAD) flow/common/detail_route.tcl)
 
 # Last timing repairs on the routed database, with the touched nets routed again
-eco: $(BUILD_DIR)/5_eco.odb
+eco: $(BUILD_DIR)/5_eco_2.odb
 $(BUILD_DIR)/5_route.spef: $(BUILD_DIR)/5_route.odb flow/common/extract.tcl $(SETTINGS) $(OPEN)
 	$(call stage,5_extract,env EXTRACT_STAGE=5_route $(OPENROAD) flow/common/extract.tcl)
 
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef flow/common/eco.tcl $(SETTINGS) $(OPEN) $(SDC)
-	$(call stage,5_eco,env CORNERS="slow fast" $(OPENROAD) flow/common/eco.tcl)
+	$(call stage,5_eco,env CORNERS="slow fast" ECO_INPUT=5_route ECO_OUTPUT=5_eco $(OPENROAD) flow/common/eco.tcl)
+
+# A second pass on the extraction of the first, since the first times its own new wires only by estimate
+$(BUILD_DIR)/5_eco.spef: $(BUILD_DIR)/5_eco.odb flow/common/extract.tcl $(SETTINGS) $(OPEN)
+	$(call stage,5_eco_extract,env EXTRACT_STAGE=5_eco $(OPENROAD) flow/common/extract.tcl)
+
+$(BUILD_DIR)/5_eco_2.odb: $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef flow/common/eco.tcl $(SETTINGS) $(OPEN) $(SDC)
+	$(call stage,5_eco_2,env CORNERS="slow fast" ECO_INPUT=5_eco ECO_OUTPUT=5_eco_2 $(OPENROAD) flow/common/eco.tcl)
 
 # Final database, netlist and parasitics
 finish: $(BUILD_DIR)/6_final.odb
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_eco.odb flow/common/finish.tcl $(SETTINGS) $(OPEN) $(SDC)
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_eco_2.odb flow/common/finish.tcl $(SETTINGS) $(OPEN) $(SDC)
 	$(call stage,6_finish,env CORNERS="slow fast" $(OPENROAD) flow/common/finish.tcl)
 
 # GDS: the routed DEF streamed with the cells' layouts and those of the level's blocks

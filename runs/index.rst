@@ -81,6 +81,15 @@ of the runs that decided something follow the table.
      - 0
      - 0 router markers, DRC and LVS pass
      - 5,123 um2 cells, 59.1% of the core
+   * - slice-route-3
+     - vbw_slice
+     - second ECO pass, whole sign-off run: SIGNOFF PASS
+     - +0.04 (sign-off, SS)
+     - 0
+     - +6.9 (sign-off, worst mode and corner)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 5,124 um2 cells, 59.1% of the core
    * - top-cts-1
      - vbw_top
      - clock trees, three versions
@@ -115,6 +124,7 @@ of the runs that decided something follow the table.
    slice-place-2
    slice-route-1
    slice-route-2
+   slice-route-3
    top-place-trial
    top-place-1
    top-place-2

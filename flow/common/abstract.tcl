@@ -14,6 +14,12 @@ file mkdir $views_dir
 set lef_file $views_dir/$design.lef
 write_abstract_lef $lef_file
 
+# Keep the writer's obstructions for a level with pins on several edges, which the parent does not route over
+if {![info exists pin_side]} {
+  puts "Abstract: wrote $lef_file with the obstructions as drawn"
+  exit
+}
+
 # Find the keep-out stripes, which the parent may route through
 set stripes {}
 foreach obstruction [$block getObstructions] {

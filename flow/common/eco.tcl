@@ -2,11 +2,17 @@
 
 source flow/common/open.tcl
 set ::clock_tree_built 1
-load_design $build_dir/5_route.odb func
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+load_design $build_dir/$eco_input.odb func
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $cts_wire_layer
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set grt_layer [expr {$grt_top_layer eq "" ? $max_routing_layer : $grt_top_layer}]
+set_routing_layers -signal $min_routing_layer-$grt_layer -clock $min_clock_routing_layer-$grt_layer
+set_global_routing_layer_adjustment $min_routing_layer-$grt_layer $routing_adjustment
+if {$grt_layer ne $max_routing_layer} {
+  set_global_routing_layer_adjustment $grt_layer 1.0
+}
 foreach {layer adjustment} $routing_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -14,7 +20,7 @@ foreach {layer adjustment} $routing_layer_adjustments {
 # Time the routed wires at both corners from the extraction of the routed database
 # The shift enable stays free, so that chain hold is judged with the functional paths.
 foreach session_corner $session_corners {
-  read_spef -corner $session_corner $build_dir/5_route.spef
+  read_spef -corner $session_corner $build_dir/$eco_input.spef
 }
 unset_case_analysis [get_ports $scan_enable_port]
 
@@ -36,7 +42,7 @@ puts "ECO: $slew_violations pins over their slew limit"
 if {!$setup_needed && !$hold_needed && !$slew_violations} {
   puts "ECO: nothing to repair"
   set_case_analysis 0 [get_ports $scan_enable_port]
-  write_db $build_dir/5_eco.odb
+  write_db $build_dir/$eco_output.odb
   exit
 }
 
@@ -137,14 +143,14 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $changed cells are new or changed; took the wires off $touched nets, and $unrouted nets go to the router"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${eco_output}_congestion.rpt
 filler_placement $filler_cells
 global_connect
 # Route the touched nets. A pin that the router finds no access to stops it, even on a net that was not touched:
 # take the wires off that cell's nets too and route again.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -droute_end_iter $drt_end_iteration -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -droute_end_iter $drt_end_iteration -output_drc $report_dir/${eco_output}_drc.rpt -verbose 1} message]
   set route_log [utl::teeStringEnd]
   if {!$failed} {
     break
@@ -168,7 +174,7 @@ global_connect
 check_supplies 0
 check_placement -verbose
 set_case_analysis 0 [get_ports $scan_enable_port]
-write_db $build_dir/5_eco.odb
+write_db $build_dir/$eco_output.odb
 if {$violations > 0 && !$route_violations_allowed} {
-  error "the ECO's detailed routing left $violations violations, see $report_dir/eco_drc.rpt"
+  error "the ECO's detailed routing left $violations violations, see $report_dir/${eco_output}_drc.rpt"
 }

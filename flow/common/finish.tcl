@@ -2,7 +2,7 @@
 
 source flow/common/open.tcl
 set ::clock_tree_built 1
-load_design $build_dir/5_eco.odb func
+load_design $build_dir/5_eco_2.odb func
 set_propagated_clock [all_clocks]
 
 # Write the database and the DEF before extraction, which drops the router's patches

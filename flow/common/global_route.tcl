@@ -5,8 +5,12 @@ set ::clock_tree_built 1
 load_design $build_dir/4_cts.odb func
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $cts_wire_layer
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set grt_layer [expr {$grt_top_layer eq "" ? $max_routing_layer : $grt_top_layer}]
+set_routing_layers -signal $min_routing_layer-$grt_layer -clock $min_clock_routing_layer-$grt_layer
+set_global_routing_layer_adjustment $min_routing_layer-$grt_layer $routing_adjustment
+if {$grt_layer ne $max_routing_layer} {
+  set_global_routing_layer_adjustment $grt_layer 1.0
+}
 foreach {layer adjustment} $routing_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

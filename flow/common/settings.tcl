@@ -13,6 +13,9 @@ if {[info exists ::env(RTL_DIR)] && $::env(RTL_DIR) ne ""} {
 }
 set level_dir flow/$level
 set threads 4
+if {[info exists ::env(THREADS)] && $::env(THREADS) ne ""} {
+  set threads $::env(THREADS)
+}
 
 # Platform
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -154,6 +157,9 @@ set drt_end_iteration 64
 set route_violations_allowed 0
 
 set routing_layer_adjustments {}
+# Global routing may take a layer above the signal layers at no capacity, so that the top signal layer over a macro
+# does not count as cut off from above
+set grt_top_layer ""
 
 # Filler, with decap first, in every flavor, since a gap takes the filler of its neighbours' implant
 set filler_cells {}

@@ -135,6 +135,9 @@ set place_max_displacement {800 450}
 # The adjustment is lowered for more tracks, and the overflow that remains goes to the detailed router, which sees
 # the pin band and the keep-out stripes as drawn. Whatever it leaves stands as a routing miss.
 set routing_adjustment 0.10
+# The global router takes M7 over a slice as cut off where the slice obstructs M6, since M7 is its top layer. M8 is
+# added at no capacity, so that M7 reaches the slice's M6 stripes, which the top's buses run in.
+set grt_top_layer M8
 set grt_allow_congestion 1
 set grt_congestion_iterations 10
 # The detailed router stops after ten passes on this first pass, and the markers it leaves are counted as the routing
@@ -161,7 +164,7 @@ set slice_power_mw 10.0
 set ram_master fakeregfile_32x46
 set ram_clock_pins {rclk wclk}
 set cts_pre_scripts {cts_detach_rams.tcl}
-set cts_post_scripts {cts_slice_clocks.tcl cts_attach_rams.tcl}
+set cts_post_scripts {cts_slice_clocks.tcl cts_attach_rams.tcl cts_port_registers.tcl}
 
 # Clock tree: the slices are clocked from the mux by a buffer of their own, and the tree builder balances the top's
 # registers alone; a delay chain then brings them level with the slices' registers.
@@ -174,3 +177,17 @@ set slice_clock_step 21.5
 set slice_clock_rounds 4
 # Buffer the long runs from the muxes in the spine to the columns
 set cts_buffer_distance 60
+
+# Hand-off views
+set views_sdc constraints/vbw_top.views.sdc
+
+# Clock tree: the port registers, which the port budgets count from, are brought near the mean arrival at the top's
+# registers. Late ones take their clock gate's clock from higher up the tree, and early ones get delay buffers on their
+# clock pins. The sign-off holds each one within 47 ps of the mean, 5% of the period.
+set port_register_ports {tri_valid tri_data* tri_ready list_valid* list_data* list_ready*}
+set port_clock_delay BUFx2_ASAP7_75t_L
+set port_clock_window 30
+# Delay of one BUFx2 on a register leaf at SS, as the balancing measured it
+set port_clock_step 18.6
+set port_clock_rounds 4
+set port_gate_rounds 2

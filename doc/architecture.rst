@@ -489,6 +489,16 @@ top's trees in these steps.
    because the first buffer also takes the long wire off the mux.
 #. Hang each SRAM clock pin on the nearest leaf of its own clock's tree
    that drives registers.
+#. Bring the port registers (those on the paths of ``tri_*`` and
+   ``list_*``) near the mean clock arrival at the top's registers, which
+   the port budgets count from and which the sign-off holds each of them to
+   within 47 ps (5% of the period). A clock gate whose port registers arrive
+   more than 30 ps after the mean takes its clock from one tree buffer
+   higher up, in up to two rounds. Port registers more than 30 ps before the
+   mean then get a chain of ``BUFx2`` delay buffers on their clock pins, one
+   chain for the early registers of a leaf net, long enough for its earliest
+   register to reach the mean. The step measures at the slow corner with
+   estimated wires.
 #. Repair setup and hold as in the slice.
 
 .. list-table::
@@ -693,6 +703,14 @@ has a 2 ns bound, which the wire meets with room to spare.
        south-west corner, the 32 chain ports below the slice columns that
        they enter, the 10 BIST ports below the east column
 
+Each of the 318 packet bits drives the same pin of all eight slices. Left
+to repair, such a net was split into branches that ran side by side along
+the spine, about two wires a bit (top-route-2). Placement therefore gives
+each bit a chain of four ``BUFx4`` repeaters on the spine axis, one at each
+slice column's pin, each driving the two slices of its column and the next
+repeater, so that one wire a bit runs along the spine. The repeater nets are
+kept from later repair.
+
 The north edge has no pins. Placement buffers every port of the top but
 ``core_clk`` (``make place LEVEL=vbw_top`` at commit 72b6233). The phase
 clock ports are no clocks in the functional constraints that placement
@@ -754,7 +772,8 @@ Stages
 
 Both levels run through the same stages, driven by make with ``LEVEL`` set
 to ``vbw_slice`` or ``vbw_top``. Each stage runs its tool in a session of its
-own, with at most four threads. It reads the output of the stage before and
+own, with four threads unless ``THREADS`` is set on the make command line
+(runs repeat exactly only at one thread count). It reads the output of the stage before and
 writes its own into ``build/LEVEL/``, with its log in ``logs/`` and its
 reports in ``reports/``. The common scripts are in ``flow/common/``, and a
 level's own steps, such as its outline, pins, regions and clock steps, are in
@@ -807,6 +826,10 @@ arranged by stage. The top reads the slice's views from
      - ``eco``
      - ``eco.tcl``
      - ``5_eco.odb``
+   * - Second ECO pass
+     - ``eco``
+     - ``extract.tcl``, ``eco.tcl``
+     - ``5_eco.spef``, ``5_eco_2.odb``
    * - Finishing
      - ``finish``
      - ``finish.tcl``
@@ -827,8 +850,13 @@ and repairs with LVT cells alone. The clock tree stage is described under
 Clock trees.
 
 Global routing uses M2 to M6 in the slice and M2 to M7 at the top, with
-clock nets from M4 up. It repairs setup and hold on the routed estimate and
-routes the changed nets again. Detailed routing first fills the rows, decap
+clock nets from M4 up. At the top it also takes M8 at no capacity. The
+global router takes a layer as cut off where the layers above and below it
+are both blocked, and M7 is its top layer, so without M8 it counted M7 as
+blocked wherever a slice obstructs M6, and the M6 stripes over the slices
+could not be reached (top-route-2). It repairs setup and hold on the routed
+estimate and routes the changed nets again, unless the level sets
+``grt_repair`` to 0, which leaves repair to the ECO. Detailed routing first fills the rows, decap
 first and in every flavor, because a gap takes the filler of its
 neighbours' implant, so that the router sees the final cells. It writes its
 database and then fails if any violation is left.
@@ -842,7 +870,11 @@ Otherwise it removes the filler, repairs setup and hold at both corners, and
 locks every unchanged cell while it legalizes, so that only new and changed
 cells move. It then takes the wires off every net whose pins changed or
 moved, routes those nets again, fills the rows and fails if the router
-leaves a violation.
+leaves a violation. The ECO then runs a second time on the extraction of its
+own result (``5_eco.spef``), because it times the nets that it buffered by
+estimate and not as routed. On the slice the first pass left one such net
+with 20 pins over the slew limit, which the second pass cleared
+(slice-route-3).
 
 Finishing writes the database and the DEF before it extracts, for the same
 reason, and the netlist without filler, decap and tap cells. It then writes
@@ -851,12 +883,16 @@ KLayout from the routed DEF, with the layouts of the kit's LVT, RVT and SLVT
 cells and, at the top, the slice's GDS. The counter SRAM's kit view has no
 layout, so its cell stays empty in the stream.
 
-The views are written from the final database and its SPEF. The abstract
-obstructs every routing layer of the level except the M6 stripes and the
-band of the pin layer at the pins. Each Liberty view is written in a session
+The views are written from the final database and its SPEF. The slice's
+abstract obstructs every routing layer of the level except the M6 stripes
+and the band of the pin layer at the pins. The top's abstract keeps the
+obstructions that OpenROAD writes, since its pins lie on three edges and no
+parent routes over it. Each Liberty view is written in a session
 of its own, one corner each, with the clock as built, no source latency and
 no driving cell. ``vbw_slice.views.sdc`` holds the clock alone, so that the
 parent adds its own drivers, derates and uncertainty, as for any cell.
+``vbw_top.views.sdc`` adds the case analysis that selects ``core_clk`` at the
+clock muxes.
 
 Checks
 ~~~~~~

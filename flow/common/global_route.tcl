@@ -37,22 +37,27 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair what the routed wires changed, then route those nets again
-# The shift enable stays free here too, so that chain hold is repaired with the rest.
-unset_case_analysis [get_ports $scan_enable_port]
-set known [known_cells]
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-adopt_new_cells $known
-detailed_placement -max_displacement $place_max_displacement
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
-set_case_analysis 0 [get_ports $scan_enable_port]
-estimate_parasitics -global_routing
-puts "Global route timing after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# The shift enable stays free here too, so that chain hold is repaired with the rest. A level whose global route still
+# overflows leaves repair to the ECO, which times the wires as routed rather than as detoured around the overflow.
+if {$grt_repair} {
+  unset_case_analysis [get_ports $scan_enable_port]
+  set known [known_cells]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  adopt_new_cells $known
+  detailed_placement -max_displacement $place_max_displacement
+  global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+  set_case_analysis 0 [get_ports $scan_enable_port]
+  estimate_parasitics -global_routing
+  puts "Global route timing after repair"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+} else {
+  puts "Global route: repair left to the ECO"
+}
 set timing_report $report_dir/global_route_timing.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} > $timing_report
 report_checks -path_delay min -group_path_count 5 >> $timing_report

@@ -153,6 +153,7 @@ set min_clock_routing_layer M4
 set routing_adjustment 0.25
 set grt_allow_congestion 0
 set grt_congestion_iterations 100
+set grt_repair 1
 set drt_end_iteration 64
 set route_violations_allowed 0
 
@@ -181,6 +182,7 @@ set place_pad_left 0
 set place_pad_right 0
 set place_max_displacement {500 300}
 set place_repair_sequence {unbuffer,sizeup,swap,buffer}
+set place_extra_scripts {}
 
 # Clock tree
 set cts_wire_layer M5

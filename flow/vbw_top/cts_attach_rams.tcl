@@ -15,7 +15,12 @@ proc tree_leaves {net} {
         set inst [$iterm getInst]
         set master [$inst getMaster]
         if {[string match BUF* [$master getName]]} {
-          lappend next [[$inst findITerm Y] getNet]
+          set output [[$inst findITerm Y] getNet]
+          if {$output eq "NULL"} {
+            puts "CTS: buffer [$inst getName] on [$current getName] drives nothing"
+            continue
+          }
+          lappend next $output
         } elseif {[$master isSequential]} {
           incr registers
         }

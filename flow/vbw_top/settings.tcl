@@ -125,6 +125,11 @@ set pdn_v7_cut_pitch 0.078
 set pdn_v8_cut_pitch 0.114
 
 # Placement
+# Each broadcast bit gets a chain of repeaters along the spine axis, one per slice column, so that one wire a bit runs
+# along the spine.
+set place_extra_scripts {bus_repeaters.tcl}
+set bus_repeater_cell BUFx4_ASAP7_75t_L
+set bus_repeater_pins tri_data*
 # Repair buffers on nets that cross the slice array land over the slices, and the nearest rows lie in the channels, up
 # to 40 um across and 110 um along.
 set place_max_displacement {800 450}

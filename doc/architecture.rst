@@ -703,14 +703,6 @@ has a 2 ns bound, which the wire meets with room to spare.
        south-west corner, the 32 chain ports below the slice columns that
        they enter, the 10 BIST ports below the east column
 
-Each of the 318 packet bits drives the same pin of all eight slices. Left
-to repair, such a net was split into branches that ran side by side along
-the spine, about two wires a bit (top-route-2). Placement therefore gives
-each bit a chain of four ``BUFx4`` repeaters on the spine axis, one at each
-slice column's pin, each driving the two slices of its column and the next
-repeater, so that one wire a bit runs along the spine. The repeater nets are
-kept from later repair.
-
 The north edge has no pins. Placement buffers every port of the top but
 ``core_clk`` (``make place LEVEL=vbw_top`` at commit 72b6233). The phase
 clock ports are no clocks in the functional constraints that placement

@@ -108,6 +108,15 @@ of the runs that decided something follow the table.
      - 22,471 (80,963 at the stock adjustment)
      - not run
      - 819,042 um of global-route wire
+   * - top-route-2
+     - vbw_top
+     - global route with M8 at no capacity, port register balance, repeater trial
+     - -1,248.2 (global route, before repair)
+     - not recorded
+     - -447.5 (before repair)
+     - 8,750 (18,844 with the repeater trial)
+     - not run
+     - 840,710 um of global-route wire
    * - top-place-trial
      - vbw_top
      - placement on a stand-in slice view
@@ -131,4 +140,5 @@ of the runs that decided something follow the table.
    top-place-3
    top-cts-1
    top-route-1
+   top-route-2
    bench-mutants-1

@@ -18,11 +18,6 @@ unset_case_analysis [get_ports $test_case_ports]
 buffer_ports -inputs -outputs -buffer_cell [lindex $buffer_cell 0]
 set_case_analysis 0 [get_ports $test_case_ports]
 
-# Run the level's own steps on the placed netlist, such as bus repeaters
-foreach script $place_extra_scripts {
-  source $level_dir/$script
-}
-
 # Repair slew, capacitance and fanout with the primary flavor, then setup, then legalize
 # Only timing repair after the clock tree may use SLVT, so it stays barred here. The functional
 # case analysis makes the shift enable a constant, which repair skips, so it is lifted meanwhile.

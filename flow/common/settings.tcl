@@ -182,7 +182,6 @@ set place_pad_left 0
 set place_pad_right 0
 set place_max_displacement {500 300}
 set place_repair_sequence {unbuffer,sizeup,swap,buffer}
-set place_extra_scripts {}
 
 # Clock tree
 set cts_wire_layer M5

@@ -125,11 +125,6 @@ set pdn_v7_cut_pitch 0.078
 set pdn_v8_cut_pitch 0.114
 
 # Placement
-# Each broadcast bit gets a chain of repeaters along the spine axis, one per slice column, so that one wire a bit runs
-# along the spine.
-set place_extra_scripts {bus_repeaters.tcl}
-set bus_repeater_cell BUFx4_ASAP7_75t_L
-set bus_repeater_pins tri_data*
 # Repair buffers on nets that cross the slice array land over the slices, and the nearest rows lie in the channels, up
 # to 40 um across and 110 um along.
 set place_max_displacement {800 450}
@@ -145,6 +140,9 @@ set routing_adjustment 0.10
 set grt_top_layer M8
 set grt_allow_congestion 1
 set grt_congestion_iterations 10
+# Repair at global route made no progress in an hour in two runs (top-route-1, top-route-2), on wires that the router
+# detours around the overflow, so the top leaves repair to the ECO.
+set grt_repair 0
 # The detailed router stops after ten passes on this first pass, and the markers it leaves are counted as the routing
 # miss, so that the rest of the sign-off can judge the layout.
 set drt_end_iteration 10

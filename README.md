@@ -12,31 +12,31 @@ memory BIST and the test clocking.
 
 ![vbw_slice routed, M4 to M6: the tile buffer's 16 sample columns at the bottom, stamp setup and edge tests above, the queue under the pin edge, the M6 keep-out stripes across](doc/images/vbw_slice_routed.png)
 
-The design is **not signed off**. The slice has been taken to GDS and through
-the whole sign-off run, which passes 24 checks, meets setup and hold in every
-mode and corner, and misses only the slew limit on 20 scan enable pins. The top has been
-taken through its clock tree and a first global route, which overflows along
-the spine; it has no routed database, GDS or sign-off run yet. The RTL is not
-frozen.
+The design is **not signed off**. The slice gives SIGNOFF PASS in the whole
+sign-off run (run slice-route-3). The top has been taken through its clock
+tree and global routing, which still overflows along the spine (run
+top-route-2); it has no routed database, GDS or sign-off run yet. The RTL is
+not frozen.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Stamp rate between flushes | at least 100% | 106.7% (1.11 stamps per cycle over the workload) | `signoff run signoff/vbw_top.toml --only bench` |
-| Slice setup at 943 ps, SS, 5% OCV, extracted | WNS at least 0 | +3.7 ps (run slice-route-2) | `make signoff_slice` (run slice-route-2) |
-| Slice hold at SS, TT and FF, every mode | WNS at least 0 | +6.9 ps (FF), every mode | `make signoff_slice` (run slice-route-2) |
-| Slice slew, capacitance and fanout | within Liberty's limits | open: 14 to 20 scan enable pins in lane 13 at up to 0.342 ns against 0.32 ns | `make signoff_slice` (run slice-route-2) |
-| Slice routing, DRC and LVS | no violation beyond a stock block's | 0 router markers, DRC and LVS pass | `make signoff_slice` (run slice-route-2) |
-| Slice static IR, functional | 0.4% at measured peak | 0.31% at the workload's 3.33 mW | `make signoff_slice` (run slice-route-2) |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (run slice-route-3) | `make signoff_slice` |
+| Slice setup at 943 ps, SS, 5% OCV, extracted | WNS at least 0 | +0.04 ps (run slice-route-3) | `make signoff_slice` |
+| Slice hold at SS, TT and FF, every mode | WNS at least 0 | +6.9 ps (FF), every mode | `make signoff_slice` (run slice-route-3) |
+| Slice slew, capacitance and fanout | within Liberty's limits | pass (run slice-route-3) | `make signoff_slice` |
+| Slice routing, DRC and LVS | no violation beyond a stock block's | 0 router markers, DRC and LVS pass | `make signoff_slice` (run slice-route-3) |
+| Slice static IR, functional | 0.4% at measured peak | 0.31% at the workload's 3.33 mW | `make signoff_slice` (run slice-route-3) |
 | Slice static IR, staggered shift | 0.5% | 0.38% VDD, 0.37% VSS at 10.2 mW (routed slice, gate-level shift activity) | `make shift_ir LEVEL=vbw_slice` |
 | Slice cells | about 28,000 | 27,996 after synthesis | `make synth LEVEL=vbw_slice` |
 | Slice utilization | 54% | 54.7% placed, 59.1% routed (clock tree, hold and port buffers) | `make place`, `make signoff_slice` |
 | Slice outline | 1.4:1 | 81.27 x 113.94 um | `make floorplan LEVEL=vbw_slice` |
 | SLVT share | at most 28% per level | slice 0.49% routed, top 0% placed | `make slvt_share LEVEL=vbw_slice` |
 | Scan chains | every chain shifts and captures | slice 4 x 1,878 and top 16 chains of 4,328 to 4,499 flops pass shift, capture per phase and shift | `make scan_sim` (placed databases for the top) |
-| Top setup at 943 ps, SS, after the clock tree | WNS at least 0 | -7.5 ps, hold -60.8 ps at FF (run top-cts-1) | `make cts LEVEL=vbw_top` |
-| Top global route | no overflow | 22,471 overflow (run top-route-1) | `make global_route LEVEL=vbw_top` |
+| Top setup at 943 ps, SS, after the clock tree | WNS at least 0 | open: -111.5 ps, hold -17.6 ps at FF (run top-route-2) | `make cts LEVEL=vbw_top` |
+| Top global route | no overflow | open: 8,750 overflow (run top-route-2) | `make global_route LEVEL=vbw_top` |
 | Top cells of its own | about 15,000 (specification), at most 45,000 at synthesis | 35,585 after synthesis | `make synth LEVEL=vbw_top` |
 | Static IR, functional, top | 2.0% at measured peak | open: estimate 6.30% VDD on the placed top with guessed power (run top-place-3) | `make ir LEVEL=vbw_top` |
 | Static IR, staggered shift, top | 2.5% | 0.81% VDD, 0.75% VSS on the placed top, an estimate without a clock tree | `make shift_ir LEVEL=vbw_top` |

@@ -201,7 +201,10 @@ register.
 
 Only the bank stages run free. A record stays in its receive buffer until
 its entry leaves, and the pop stalls on ``list_ready``, which reaches only
-the lane output register and its skid entry. Each lane reserves an entry of
+the lane output register and its skid entry. Both load through a data mux
+rather than a clock gate, because a gate's enable needs about 110 ps of
+setup at the slow corner and the tree puts a gated branch behind the other
+port registers. Each lane reserves an entry of
 its 4-entry offset buffer at its grant and asks for a grant only while the
 buffer has room for every reservation in flight. When the bank reads an
 address in the cycle in which it writes the same address, the SRAM returns
@@ -419,7 +422,8 @@ Clock gates
 Clock gates are ASAP7 ``ICG`` cells behind the ``vbw_clock_gate`` wrapper,
 with their test enable on ``scan_en``. The tile buffer has one gate per
 buffer sample, 64 per slice, each in front of the 64 data flops of its
-sample. Pipeline registers are gated by their valid bits. Every flop that the
+sample. Pipeline registers are gated by their valid bits, except the lane
+output registers and skid entries (see Binning pipeline). Every flop that the
 reset clears sits outside the clock gates, so the valid bits of the buffer,
 the queue and every stage are clocked directly.
 
@@ -842,13 +846,27 @@ and repairs with LVT cells alone. The clock tree stage is described under
 Clock trees.
 
 Global routing uses M2 to M6 in the slice and M2 to M7 at the top, with
-clock nets from M4 up. At the top it also takes M8 at no capacity. The
-global router takes a layer as cut off where the layers above and below it
-are both blocked, and M7 is its top layer, so without M8 it counted M7 as
-blocked wherever a slice obstructs M6, and the M6 stripes over the slices
-could not be reached (top-route-2). It repairs setup and hold on the routed
-estimate and routes the changed nets again, unless the level sets
-``grt_repair`` to 0, which leaves repair to the ECO. Detailed routing first fills the rows, decap
+clock nets from M4 up. It repairs setup and hold on the routed estimate and
+routes the changed nets again, unless the level sets ``grt_repair`` to 0,
+which leaves repair to the ECO.
+
+The top reads the slice by a routing view, ``vbw_slice.route.lef``, which is
+the slice's abstract without its obstructions, and the floorplan draws the
+abstract's obstruction rectangles over each slice as routing blockages of
+the top (``block_obstructions.tcl``). Both routers keep out of them as they
+would out of the abstract's, but the global router counts a block's own
+obstructions coarsely. Over a slice it left 3 of the 9 M6 tracks of a global
+cell in the keep-out stripes, and none where M6 is obstructed, because it
+also took tracks from M6 wherever the slice obstructs M5 below it. The
+stripes then held about 7 of their 30 tracks, and the top overflowed along
+the spine (top-route-2). With the blockages drawn by the top, the stripes
+keep their tracks and the same netlist routed globally without overflow
+(top-route-3). The power grid stage covers each slice on M1 to M6 while
+``pdngen`` runs, since the core straps would otherwise enter the stripes,
+and removes the covers again. The grid then matches the one built over the
+abstract's obstructions, except for one rail via stack at the spine's west
+end. The top's global routing also takes M8 at no capacity, which it needed
+while it read the abstract's obstructions. No guide uses M8. Detailed routing first fills the rows, decap
 first and in every flavor, because a gap takes the filler of its
 neighbours' implant, so that the router sees the final cells. It writes its
 database and then fails if any violation is left.
@@ -1025,6 +1043,14 @@ sections above describe the design as built.
        edges after its request. On a stand-in slice view, the top's placed
        setup went from -505.8 ps to +19.3 ps with the synchronizer held in
        the spine (commit b17f8e2).
+   * - Lane output registers
+     - Pipeline registers gated by their valid bits
+     - The lane output register and skid entry load through a data mux. A
+       clock gate on them put ``list_ready`` on a gate enable with 110 ps of
+       setup, behind a tree branch that arrived up to 160 ps after the other
+       port registers, and the clock tree step that moved the gate up the
+       tree left the enable path 104 ps short at the slow corner
+       (top-route-3). The mux costs about 2,500 cells at synthesis.
    * - Counter loop
      - Read, add and write in consecutive cycles
      - The count is written back two edges after the read, and reads in the

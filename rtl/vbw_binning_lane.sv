@@ -391,7 +391,9 @@ module vbw_binning_lane
   assign entry[ENTRY_ID +: ID_BITS] = head_record[REC_ID +: ID_BITS];
 
   // Lane output register and skid entry
-  // Only these registers see list_ready, because most of its cycle is outside.
+  // Only these registers see list_ready, because most of its cycle is outside. They load through a data mux and
+  // not behind a clock gate, whose enable needs 110 ps of setup and whose branch the tree delays past the other
+  // port registers.
   assign output_free = !list_valid || list_ready;
   assign output_load = output_free && (skid_valid || pop);
   assign skid_load = pop && !output_free;
@@ -406,25 +408,17 @@ module vbw_binning_lane
     end
   end
 
-  vbw_binning_register #(
-    .WIDTH (ENTRY_WIDTH)
-  ) u_output (
-    .clock    (clock),
-    .enable   (output_load),
-    .scan_en  (scan_en),
-    .data_in  (skid_valid ? skid_entry : entry),
-    .data_out (list_data)
-  );
+  always_ff @(posedge clock) begin
+    if (output_load) begin
+      list_data <= skid_valid ? skid_entry : entry;
+    end
+  end
 
-  vbw_binning_register #(
-    .WIDTH (ENTRY_WIDTH)
-  ) u_skid (
-    .clock    (clock),
-    .enable   (skid_load),
-    .scan_en  (scan_en),
-    .data_in  (entry),
-    .data_out (skid_entry)
-  );
+  always_ff @(posedge clock) begin
+    if (skid_load) begin
+      skid_entry <= entry;
+    end
+  end
 
   // Note the frame-end entry once it is taken
   always_ff @(posedge clock) begin

@@ -143,7 +143,13 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $changed cells are new or changed; took the wires off $touched nets, and $unrouted nets go to the router"
-global_route -end_incremental -congestion_report_file $report_dir/${eco_output}_congestion.rpt
+# A level that lets the detailed router take overflow does so here too: on the top, the incremental route after a
+# repair at global routing stopped on congestion that the full route had not left.
+set end_options {}
+if {$grt_allow_congestion} {
+  lappend end_options -allow_congestion
+}
+global_route -end_incremental {*}$end_options -congestion_report_file $report_dir/${eco_output}_congestion.rpt
 filler_placement $filler_cells
 global_connect
 # Route the touched nets. A pin that the router finds no access to stops it, even on a net that was not touched:

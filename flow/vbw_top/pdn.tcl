@@ -3,6 +3,27 @@
 # One domain for cells, SRAMs and slices
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Cover the slices while the grid is built
+# The slices are read without obstructions, and the M6 stripes that their blockages leave free are for the top's
+# buses, so the core straps must not enter a slice. The covers go again after the grid (release_grid_keepouts.tcl).
+set block [ord::get_db_block]
+set grid_keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [dict keys $block_obstruction_lefs]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [lmap halo $macro_halo {expr {round($halo * [$block getDbUnitsPerMicron])}}] halo_x halo_y
+  foreach layer $pdn_block_keepout_layers {
+    lappend grid_keepouts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  }
+  foreach layer $pdn_block_cover_layers {
+    lappend grid_keepouts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 # Cell rails and the column straps
 define_pdn_grid -name top -voltage_domains CORE -pins $pdn_pin_layer
 add_pdn_stripe -grid top -layer M1 -width $pdn_rail_width -pitch [expr {2 * $row_height}] -offset 0 -followpins

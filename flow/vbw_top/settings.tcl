@@ -16,7 +16,10 @@ set slice_dir build/vbw_slice/views
 if {[info exists ::env(SLICE_DIR)] && $::env(SLICE_DIR) ne ""} {
   set slice_dir $::env(SLICE_DIR)
 }
-set macro_lefs [list $lef_dir/fakeregfile_32x46.lef $slice_dir/vbw_slice.lef]
+# The slice is read by its routing view, without obstructions, and the floorplan draws the abstract's obstructions
+# as routing blockages over each slice (block_obstructions.tcl), which the power grid and both routers keep out of.
+set macro_lefs [list $lef_dir/fakeregfile_32x46.lef $build_dir/vbw_slice.route.lef]
+set block_obstruction_lefs [list vbw_slice $slice_dir/vbw_slice.lef]
 set macro_libs [list $lib_dir/fakeregfile_32x46.lib $slice_dir/vbw_slice_%C.lib]
 
 # Synthesis
@@ -45,7 +48,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # Floorplan
 # The height is two slice rows, the spine and an edge margin, the width twice the height. The west column keeps at
 # least room for the triangle registers and the clock muxes, and the lane outputs get a band east of the SRAMs.
-set floorplan_extra_scripts {channels.tcl clock_muxes.tcl reset_sync.tcl}
+set floorplan_extra_scripts {channels.tcl clock_muxes.tcl reset_sync.tcl block_obstructions.tcl}
 set aspect_ratio 0.5
 set core_margin 1.08
 set slice_edge_margin 2.7
@@ -95,7 +98,10 @@ set reset_sync_loads {
 # Cell rails and M5 and M6 straps feed the columns, M7 straps reach the slices' M6 supply pins, and M8 and M9 carry
 # power alone. The M9 pitch puts two straps of each net under every 16 um bump pad.
 set pdn_pin_layer M9
-set pdn_extra_scripts {bumps.tcl}
+set pdn_extra_scripts {bumps.tcl release_grid_keepouts.tcl}
+# Layers of the core straps that stay a halo away from the slices, and the slices' other obstructed layers
+set pdn_block_keepout_layers {M5 M6}
+set pdn_block_cover_layers {M1 M2 M3 M4}
 set pdn_rail_width 0.018
 set pdn_m5_width 0.12
 set pdn_m5_spacing 0.072
@@ -130,18 +136,18 @@ set pdn_v8_cut_pitch 0.114
 set place_max_displacement {800 450}
 
 # Routing: signals on M1 to M7, power alone on M8 and M9
-# The first global route of the top overflowed along the spine and over the slices next to it (80,963 in all, most
-# of it in cells over the slices' obstructions), where about 1,300 broadcast and 568 sample wires run east and west.
-# The adjustment is lowered for more tracks, and the overflow that remains goes to the detailed router, which sees
-# the pin band and the keep-out stripes as drawn. Whatever it leaves stands as a routing miss.
+# The top's own blockages over the slices leave the M6 stripes their tracks, and the global route of top-route-3 had
+# no overflow. The lowered adjustment and the allowed congestion date from the routes that overflowed along the
+# spine (top-route-1, top-route-2); what the detailed router leaves stands as a routing miss.
 set routing_adjustment 0.10
-# The global router takes M7 over a slice as cut off where the slice obstructs M6, since M7 is its top layer. M8 is
-# added at no capacity, so that M7 reaches the slice's M6 stripes, which the top's buses run in.
+# M8 at no capacity let the global router reach M7 over the slices while it read the abstract's obstructions. No
+# guide uses it.
 set grt_top_layer M8
 set grt_allow_congestion 1
 set grt_congestion_iterations 10
-# Repair at global route made no progress in an hour in two runs (top-route-1, top-route-2), on wires that the router
-# detours around the overflow, so the top leaves repair to the ECO.
+# The repair at global route finished in about 15 minutes without overflow, but the incremental route after its hold
+# repair stopped, on congestion (GRT-0116) and on an edge usage of 65535 (GRT-0229) in two runs (top-route-3). The
+# top leaves repair to the ECO.
 set grt_repair 0
 # The detailed router stops after ten passes on this first pass, and the markers it leaves are counted as the routing
 # miss, so that the rest of the sign-off can judge the layout.

@@ -27,11 +27,12 @@ LEVEL_SCRIPTS := $(filter-out flow/$(LEVEL)/ir.tcl,$(wildcard flow/$(LEVEL)/*.tc
 
 # Views of the blocks that a level places, which the slice flow writes
 SLICE_DIR ?= build/vbw_slice/views
-BLOCK_VIEWS_vbw_top := $(wildcard $(SLICE_DIR)/vbw_slice.lef $(SLICE_DIR)/vbw_slice_*.lib) $(BUILD_DIR)/vbw_slice.route.lef
+BLOCK_VIEWS_vbw_top := $(wildcard $(SLICE_DIR)/vbw_slice.lef $(SLICE_DIR)/vbw_slice_*.lib) $(BUILD_DIR)/route_views/vbw_slice.route.lef
 
 # A block's routing view: its abstract without obstructions, which the parent draws as its own blockages
-$(BUILD_DIR)/%.route.lef: $(SLICE_DIR)/%.lef flow/common/route_view.tcl
-	@mkdir -p $(BUILD_DIR)/logs
+# It stays out of the level's folder, since KLayout reads every LEF beside the DEF that it streams.
+$(BUILD_DIR)/route_views/%.route.lef: $(SLICE_DIR)/%.lef flow/common/route_view.tcl
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/route_views
 	$(call stage,route_view_$*,env BLOCK_LEF=$< ROUTE_LEF=$@ $(OPENROAD) flow/common/route_view.tcl)
 
 # Run one stage: log, time and report failure

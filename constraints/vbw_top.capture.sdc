@@ -35,9 +35,11 @@ foreach {phase bits} {0 {0 1 2 3} 1 {4 5 6 7} 2 {8 9 10 11} 3 {12 13 14 15}} {
 }
 
 # Stopped core clock
-# The clock muxes block core_clk in this mode. It gets the test port budget only so that every input has a delay.
-set_input_delay -clock scan_clk0 -max 2000 [get_ports core_clk]
-set_input_delay -clock scan_clk0 -min 0 [get_ports core_clk]
+# The clock muxes block core_clk in this mode. It gets the test port budget only so that every input has a delay,
+# counted from the mean clock arrival of phase 0.
+set stopped_clock_reference [at_mean_arrival scan_clk0]
+set_input_delay {*}$stopped_clock_reference -max 2000 [get_ports core_clk]
+set_input_delay {*}$stopped_clock_reference -min 0 [get_ports core_clk]
 
 # Scan enable and functional ports
 # scan_en changes only in a 5 ns period without clock pulses that ends with the capture pulse. The edge at 0 stands for

@@ -31,10 +31,10 @@ set_output_delay {*}$outside -min 0 $lane_outputs
 
 # Stopped phase clocks
 # The clock muxes block the phase clock inputs in this mode. They get the test port budget only so that every input has
-# a delay.
+# a delay, counted from the registers' mean clock arrival like the other ports.
 set phase_clocks [get_ports {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
-set_input_delay -clock core_clk -max 2000 $phase_clocks
-set_input_delay -clock core_clk -min 0 $phase_clocks
+set_input_delay {*}$outside -max 2000 $phase_clocks
+set_input_delay {*}$outside -min 0 $phase_clocks
 
 # Asynchronous inputs
 # core_rst_n and bist_start enter through synchronizers, which take an edge at any time. Bound their wire to the first

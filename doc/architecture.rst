@@ -850,8 +850,10 @@ clock nets from M4 up. It repairs setup and hold on the routed estimate and
 routes the changed nets again, unless the level sets ``grt_repair`` to 0,
 which leaves repair to the ECO.
 
-The top reads the slice by a routing view, ``vbw_slice.route.lef``, which is
-the slice's abstract without its obstructions, and the floorplan draws the
+The top reads the slice by a routing view, ``route_views/vbw_slice.route.lef``
+in its build folder, which is the slice's abstract without its obstructions.
+It stays out of the folder of the DEF, because KLayout reads every LEF
+beside the DEF that it streams. The floorplan draws the
 abstract's obstruction rectangles over each slice as routing blockages of
 the top (``block_obstructions.tcl``). Both routers keep out of them as they
 would out of the abstract's, but the global router counts a block's own
@@ -860,8 +862,8 @@ cell in the keep-out stripes, and none where M6 is obstructed, because it
 also took tracks from M6 wherever the slice obstructs M5 below it. The
 stripes then held about 7 of their 30 tracks, and the top overflowed along
 the spine (top-route-2). With the blockages drawn by the top, the stripes
-keep their tracks and the same netlist routed globally without overflow
-(top-route-3). The power grid stage covers each slice on M1 to M6 while
+keep their tracks and the same netlist routed globally without overflow.
+Detailed routing then left no violation (top-route-3). The power grid stage covers each slice on M1 to M6 while
 ``pdngen`` runs, since the core straps would otherwise enter the stripes,
 and removes the covers again. The grid then matches the one built over the
 abstract's obstructions, except for one rail via stack at the spine's west

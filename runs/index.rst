@@ -117,6 +117,15 @@ of the runs that decided something follow the table.
      - 8,750 (18,844 with the repeater trial)
      - not run
      - 840,710 um of global-route wire
+   * - top-route-3
+     - vbw_top
+     - slice blockages drawn by the top, detailed route, whole sign-off run without the ECO
+     - -236.0 (sign-off, SS)
+     - not recorded
+     - -295.8 (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 8,262 um2 of cells, 55,360 instances
    * - top-place-trial
      - vbw_top
      - placement on a stand-in slice view
@@ -141,4 +150,5 @@ of the runs that decided something follow the table.
    top-cts-1
    top-route-1
    top-route-2
+   top-route-3
    bench-mutants-1

@@ -14,3 +14,19 @@ vbw_slice,setup_slack_ns,4e-05
 vbw_slice,synth_cells,27980
 vbw_slice,timed_endpoints,53179
 vbw_slice,wire_length_um,254364
+vbw_top,bench_cycles,6249
+vbw_top,bench_stamp_rate_pct,106.7
+vbw_top,bench_unit_stamps_per_cycle,1.11
+vbw_top,cell_area_um2,8261.76
+vbw_top,core_area_um2,118886
+vbw_top,die_area_um2,120472
+vbw_top,excepted_endpoints,53164
+vbw_top,exceptions,18
+vbw_top,hold_slack_ns,-0.295811
+vbw_top,max_delays_ns,2
+vbw_top,period_ns,0.943
+vbw_top,power_mw,102.721
+vbw_top,setup_slack_ns,-0.236044
+vbw_top,synth_cells,38431
+vbw_top,timed_endpoints,105550
+vbw_top,wire_length_um,710670

@@ -92,3 +92,60 @@ the fast corner. After repair the tree stage reads -98.2 ps setup, on
 ``tri_data`` into the input registers, and -195.1 ps hold at the fast
 corner, on ``tri_valid`` into the west column's control registers, whose
 clock arrives 254 ps after the register the input delay counts from.
+
+Detailed routing and the ECO
+----------------------------
+
+Detailed routing of the second netlist (``make route``, 12 threads) took
+39 minutes and left 0 violations and 0 antenna violations. Extracted, the
+routed top read -236.0 ps setup and -298.0 ps hold, with 778 pins over the
+slew limit. The first ECO pass repaired setup from -352.3 ps to -124.0 ps
+(869 endpoints left, the worst on the enable of the input skid register's
+clock gate), inserted buffers for far loads and repaired hold to -232.1 ps.
+It then changed 11,570 cells and sent 17,316 nets to the incremental
+global route, which had not ended after 90 minutes, when the session's
+time ran out. Two of the far-load buffers took 322 and 548 loads each,
+which the second pass would have had to repair.
+
+Sign-off of the routed top
+--------------------------
+
+So that the whole sign-off could judge a routed top, the final stage was
+run on the detailed route itself (``5_route.odb`` in place of
+``5_eco_2.odb``, with ``finish.tcl`` and ``make gds``), without the ECO's
+repair. That is not the committed make flow, which runs the ECO. The
+sign-off run (``signoff run signoff/vbw_top.toml --record``) took 36
+minutes and gave SIGNOFF FAIL.
+
+================  ==========================================================
+Check             Result on the routed top without the ECO
+================  ==========================================================
+routing           pass, 0 router markers
+drc               pass, 250 of 1,250 windows drawn by the deck
+lvs               pass, metal and vias traced to the pins
+antenna, grid     pass
+ir                pass
+equiv, gatesim    pass
+slack             -236.0 ps setup at SS, -295.8 ps hold
+clocks            port skew 308.5 ps (bound 47.15 ps), clock slew 269.6 ps
+                  at TT (bound 60 ps)
+electrical        777 pins over the slew limit at SS
+macros            the slice master differs from the hand-off LEF on M1 to M6
+crossings         scan_in into the slices and the phase clocks of capture
+                  mode not listed
+sdc               the stopped clock ports' input delays counted from the
+                  clock source, not the mean arrival
+levels            the slice's report predated the lane change
+================  ==========================================================
+
+The crossings, the unread reserved packet bits and the stopped clock ports'
+delays were corrected after the run (related phase clocks and a scan input
+entry in the configuration, the delays from the mean arrival in the SDC).
+The power figure is 102.7 mW. The project's own scripts on this database:
+``make slvt_share LEVEL=vbw_top`` gave 0.73% SLVT, and ``make
+layout_figures LEVEL=vbw_top`` gave a clock insertion of 770 to 1,210 ps at
+SS (mean 950 ps, 440 ps of register skew, estimated wires) and 70.0% of the
+core in cells and macros.
+
+Left open: the top's clock tree, the ECO's incremental route, and the
+timing and slew that the ECO would repair.

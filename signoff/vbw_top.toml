@@ -2,6 +2,10 @@
 include = "signoff/vbw_top.limits.toml"
 design = "design.json"
 
+# The test controller drives the four phase clocks from one source: a quarter period apart in shift, and from a common
+# edge in capture, where one of them pulses at a time
+related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
+
 [files]
 synth = "build/vbw_top/1_synth.v"
 odb = "build/vbw_top/6_final.odb"
@@ -61,3 +65,14 @@ reason = "in test_mode the reset bypasses the synchronizer and is driven by the 
 scheme = "synchroniser"
 from = ["bist_start"]
 reason = "BIST request from the test controller, asynchronous to core_clk"
+
+[[allow]]
+what = "unread_input"
+names = ["tri_data[318]", "tri_data[319]"]
+reason = "packet bits 319:318 are reserved: setup drives them to zero and the design ignores them"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func", "bist"]
+reason = "scan inputs pass straight to the slices' scan_in ports, which reach only the scan inputs of flops that scan_en = 0 deselects in these modes"

@@ -18,7 +18,7 @@ if {[info exists ::env(SLICE_DIR)] && $::env(SLICE_DIR) ne ""} {
 }
 # The slice is read by its routing view, without obstructions, and the floorplan draws the abstract's obstructions
 # as routing blockages over each slice (block_obstructions.tcl), which the power grid and both routers keep out of.
-set macro_lefs [list $lef_dir/fakeregfile_32x46.lef $build_dir/vbw_slice.route.lef]
+set macro_lefs [list $lef_dir/fakeregfile_32x46.lef $build_dir/route_views/vbw_slice.route.lef]
 set block_obstruction_lefs [list vbw_slice $slice_dir/vbw_slice.lef]
 set macro_libs [list $lib_dir/fakeregfile_32x46.lib $slice_dir/vbw_slice_%C.lib]
 

@@ -469,40 +469,54 @@ of the scan chains sets much of the slice's hold repair, as the table shows.
 
 At the top, each phase group has its own tree from its clock mux, which
 carries ``core_clk`` in the functional modes and ``scan_clk`` k in the test
-modes. The tree builder balances each group's tree alone, while the binning
-and the steering cross groups in every cycle, and the slices' registers lie a
-whole slice tree behind their clock pins. The stage therefore builds the
-top's trees in these steps.
+modes. The four muxes sit in the west column on the spine axis, while each
+group has about 250 registers in the west column and 2,000 or more in the
+east column, 400 um away. A tree rooted at the sinks' centroid, as the tree
+builder grows it, hung the west registers on leaf wires of up to 350 um,
+which took 250 to 400 ps each (top-route-3). The binning and the steering
+cross groups in every cycle, and the slices' registers lie a whole slice
+tree behind their clock pins. The stage therefore builds the top's trees in
+these steps.
 
 #. Take the clock pins of the eight SRAMs off their nets, so that the tree
    builder does not give them a tree of their own for macros, which would
    arrive far from the registers.
-#. Build and balance each group's tree without the slices' insertion
-   delay, with a buffer every 60 um on the long runs from the muxes in the
-   spine to the columns. The trees' roots keep double spacing.
-#. Take the slices' clock pins off the trees and clock each pair of slices
-   from its group's mux by a ``BUFx12`` of its own, placed at the centre of
-   the pair's clock pins. Remove the tree buffers that this leaves without
-   loads.
-#. At the slow corner, measure the mean arrival at each group's registers,
-   and at its slices' registers as the arrival at the slice's clock pin plus
-   the slice view's mean insertion delay, which is midway between its
-   earliest and its latest register. Add ``BUFx12`` delay buffers at the mux
-   output, ahead of the group's tree or ahead of its slice buffer, until
-   every branch reaches the latest mean. This runs in up to four rounds,
-   because the first buffer also takes the long wire off the mux.
+#. Give each group's mux three branches of ``BUFx12`` buffers
+   (``cts_trunks.tcl``): a west tap beside the mux for the group's
+   west-column sinks; an east trunk along the spine with a buffer every
+   80 um, ending at the centroid of the group's east-column sinks; and a
+   slice trunk to the midpoint of its two slices' clock pins, headed by the
+   slice buffer. A register in the spine between the slices gets a tap of
+   its own on the nearest trunk net.
+#. Grow a tree from each tap and from each clock gate behind them (151
+   nets), without the slices' insertion delay and with a buffer every 60 um
+   on long runs.
+#. At the slow corner with estimated wires, bring each group's west tap and
+   spine taps level with its east registers by ``BUFx12`` delay buffers
+   ahead of the earlier branch (``cts_trunk_balance.tcl``).
+#. Give each leaf whose registers arrive more than 20 ps before the mean of
+   all the top's registers a chain of ``BUFx2`` delay buffers ahead of its
+   driver (``cts_leaf_balance.tcl``). Without it the ungated leaves arrived
+   about 100 ps before the gated ones.
+#. Measure the mean arrival at each group's registers, and at its slices'
+   registers as the arrival at the slice's clock pin plus the slice view's
+   mean insertion delay, which is midway between its earliest and its latest
+   register. Add ``BUFx12`` delay buffers at the mux output, ahead of the
+   group's branches or ahead of its slice trunk, until every branch reaches
+   the latest mean, in up to four rounds.
 #. Hang each SRAM clock pin on the nearest leaf of its own clock's tree
    that drives registers.
 #. Bring the port registers (those on the paths of ``tri_*`` and
    ``list_*``) near the mean clock arrival at the top's registers, which
    the port budgets count from and which the sign-off holds each of them to
    within 47 ps (5% of the period). A clock gate whose port registers arrive
-   more than 30 ps after the mean takes its clock from one tree buffer
-   higher up, in up to two rounds. Port registers more than 30 ps before the
+   more than 20 ps after the mean takes its clock from one tree buffer
+   higher up, in up to two rounds. Port registers more than 20 ps before the
    mean then get a chain of ``BUFx2`` delay buffers on their clock pins, one
    chain for the early registers of a leaf net, long enough for its earliest
-   register to reach the mean. The step measures at the slow corner with
-   estimated wires.
+   register to reach the mean. A register that its shared chain leaves more
+   than 20 ps late moves up the chain, and the two steps repeat in up to
+   four passes.
 #. Repair setup and hold as in the slice.
 
 .. list-table::
@@ -523,6 +537,19 @@ top's trees in these steps.
      - Every group's registers and every slice's registers within 25 ps of
        the latest mean, 820 to 845 ps
      - 72b6233
+   * - Trees rooted at each group's sinks' centroid (top-route-3)
+     - Port registers 904 to 1,102 ps against a mean of 933 ps; routed,
+       733 to 1,389 ps, with leaf wires of 250 to 400 ps
+     - d972335
+   * - Trunks and taps, without the leaf balance (top-cts-2)
+     - Port registers 766 to 799 ps against a mean of 780 ps; ungated
+       leaves at 691 ps against 796 ps behind gates
+     - this change
+   * - With the leaf balance (top-cts-2, the built tree)
+     - Port registers 770 to 843 ps against a mean of 800 ps; hold at
+       global route before repair -36.3 ps, against -83.6 ps on an earlier
+       tree without it
+     - this change
 
 The timing of both levels after the tree and after routing is recorded in
 ``runs/``.
@@ -848,7 +875,10 @@ Clock trees.
 Global routing uses M2 to M6 in the slice and M2 to M7 at the top, with
 clock nets from M4 up. It repairs setup and hold on the routed estimate and
 routes the changed nets again, unless the level sets ``grt_repair`` to 0,
-which leaves repair to the ECO.
+which leaves repair to the ECO. The top sets ``grt_reroute``: after the
+repair it routes every net again, in about three minutes, since the
+incremental route after a repair stopped on congestion (GRT-0116) and on an
+edge usage of 65535 (GRT-0229) there (top-route-3).
 
 The top reads the slice by a routing view, ``route_views/vbw_slice.route.lef``
 in its build folder, which is the slice's abstract without its obstructions.
@@ -887,6 +917,17 @@ own result (``5_eco.spef``), because it times the nets that it buffered by
 estimate and not as routed. On the slice the first pass left one such net
 with 20 pins over the slew limit, which the second pass cleared
 (slice-route-3).
+
+The top's ECO differs in three ways. Its incremental global route of 17,316
+touched nets had not ended after 90 minutes (top-route-3), so it takes the
+wires off every signal net after its repair and routes the whole design
+again (``eco_reroute``). Since that costs a whole detailed route, about 40
+minutes, its second pass only reports the timing of the first
+(``eco_second_pass`` 0). Ahead of the repair it gives each SRAM clock pin a
+``BUFx8`` of its own beside the pin, fed from the input of the leaf buffer
+that the tree step hung it on (``eco_ram_clocks.tcl``): the pin takes 25 fF,
+twice a leaf's registers, and those leaves reached 160 ps of clock slew at
+TT, against 60 ps (top-cts-2).
 
 Finishing writes the database and the DEF before it extracts, for the same
 reason, and the netlist without filler, decap and tap cells. It then writes

@@ -33,9 +33,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# The top is laid out on the slice's routing view: the hand-off abstract of build/vbw_slice/views without its
+# obstructions, which the top's floorplan draws as its own routing blockages over each slice. That view is the LEF the
+# layout was made with; its pins and outline are the abstract's.
 [[macro]]
 name = "vbw_slice"
-lef = "build/vbw_slice/views/vbw_slice.lef"
+lef = "build/vbw_top/route_views/vbw_slice.route.lef"
 gds = "build/vbw_slice/6_final.gds"
 lib = { slow = "build/vbw_slice/views/vbw_slice_slow.lib", fast = "build/vbw_slice/views/vbw_slice_fast.lib", typical = "build/vbw_slice/views/vbw_slice_typical.lib" }
 

@@ -20,6 +20,10 @@ set cts_options {}
 if {!$cts_insertion_delay} {
   lappend cts_options -no_insertion_delay
 }
+# A level's steps before the tree may name the nets to grow trees from, such as taps at the ends of its own trunks
+if {[info exists cts_clock_net_names] && [llength $cts_clock_net_names]} {
+  lappend cts_options -clk_nets [join $cts_clock_net_names " "]
+}
 if {$cts_buffer_distance > 0} {
   lappend cts_options -distance_between_buffers $cts_buffer_distance
 }

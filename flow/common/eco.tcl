@@ -17,6 +17,12 @@ foreach {layer adjustment} $routing_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Run the level's steps ahead of the repair, such as netlist changes that the ECO's route then takes up
+set eco_pre_changes 0
+foreach script $eco_pre_scripts {
+  source $level_dir/$script
+}
+
 # Time the routed wires at both corners from the extraction of the routed database
 # The shift enable stays free, so that chain hold is judged with the functional paths.
 foreach session_corner $session_corners {
@@ -39,7 +45,14 @@ set setup_needed [expr {$setup_slack < [sta::time_ui_sta $eco_setup_margin]}]
 set hold_needed [expr {$hold_slack < [sta::time_ui_sta $eco_hold_margin]}]
 set slew_violations [sta::max_slew_violation_count]
 puts "ECO: $slew_violations pins over their slew limit"
-if {!$setup_needed && !$hold_needed && !$slew_violations} {
+# A level whose ECO routes the whole design again runs one pass: the second pass only reports its timing
+if {$eco_output eq "5_eco_2" && !$eco_second_pass} {
+  puts "ECO: the level runs one pass, so the second only reports"
+  set_case_analysis 0 [get_ports $scan_enable_port]
+  write_db $build_dir/$eco_output.odb
+  exit
+}
+if {!$setup_needed && !$hold_needed && !$slew_violations && !$eco_pre_changes} {
   puts "ECO: nothing to repair"
   set_case_analysis 0 [get_ports $scan_enable_port]
   write_db $build_dir/$eco_output.odb
@@ -63,7 +76,9 @@ foreach inst [$block getInsts] {
 foreach inst $fillers {
   odb::dbInst_destroy $inst
 }
-global_route -start_incremental
+if {!$eco_reroute} {
+  global_route -start_incremental
+}
 repair_design -slew_margin $eco_slew_margin
 
 # Give the far loads of a net still near its slew limit a buffer beside them
@@ -119,7 +134,16 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Take the wires off every net whose pins changed or moved, and route them again
+# Take the wires off every net whose pins changed or moved, and route them again. A level with eco_reroute takes the
+# wires off every signal net and routes the whole design again, since on the top the incremental global route of 17,316
+# touched nets had not ended after 90 minutes (top-route-3).
+if {$eco_reroute} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 set touched 0
 set changed 0
 foreach inst [$block getInsts] {
@@ -149,7 +173,12 @@ set end_options {}
 if {$grt_allow_congestion} {
   lappend end_options -allow_congestion
 }
-global_route -end_incremental {*}$end_options -congestion_report_file $report_dir/${eco_output}_congestion.rpt
+if {$eco_reroute} {
+  global_route {*}$end_options -congestion_iterations $grt_congestion_iterations \
+    -congestion_report_file $report_dir/${eco_output}_congestion.rpt
+} else {
+  global_route -end_incremental {*}$end_options -congestion_report_file $report_dir/${eco_output}_congestion.rpt
+}
 filler_placement $filler_cells
 global_connect
 # Route the touched nets. A pin that the router finds no access to stops it, even on a net that was not touched:

@@ -39,16 +39,26 @@ report_worst_slack -min
 # Repair what the routed wires changed, then route those nets again
 # The shift enable stays free here too, so that chain hold is repaired with the rest. A level whose global route still
 # overflows leaves repair to the ECO, which times the wires as routed rather than as detoured around the overflow.
+# A level with grt_reroute routes every net again after the repair, in place of the incremental route, which stopped
+# on the top after its repair (GRT-0116, GRT-0229).
 if {$grt_repair} {
   unset_case_analysis [get_ports $scan_enable_port]
   set known [known_cells]
-  global_route -start_incremental
+  if {!$grt_reroute} {
+    global_route -start_incremental
+  }
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   adopt_new_cells $known
   detailed_placement -max_displacement $place_max_displacement
-  global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+  if {$grt_reroute} {
+    global_route {*}$grt_options \
+      -congestion_iterations $grt_congestion_iterations \
+      -congestion_report_file $report_dir/route_congestion_repair.rpt
+  } else {
+    global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+  }
   set_case_analysis 0 [get_ports $scan_enable_port]
   estimate_parasitics -global_routing
   puts "Global route timing after repair"

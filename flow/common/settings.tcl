@@ -154,6 +154,8 @@ set routing_adjustment 0.25
 set grt_allow_congestion 0
 set grt_congestion_iterations 100
 set grt_repair 1
+# Route every net again after the repair at global route, in place of the incremental route
+set grt_reroute 0
 set drt_end_iteration 64
 set route_violations_allowed 0
 
@@ -208,6 +210,12 @@ set eco_far_load_share 0.9
 set eco_far_load_buffer BUFx4_ASAP7_75t_L
 set eco_hold_margin 5
 set eco_route_attempts 4
+# Take the wires off every signal net after the ECO's repair and route the whole design again
+set eco_reroute 0
+# Run the second ECO pass on the extraction of the first
+set eco_second_pass 1
+# Level steps ahead of the ECO's repair
+set eco_pre_scripts {}
 
 # Views for the parent level, from the final database
 set views_source 6_final

@@ -116,62 +116,107 @@ for {set round 1} {$round <= $port_gate_rounds} {incr round} {
     $round $hoisted [lindex $times 0] [lindex $times end] $mean]
 }
 
-# Delay the early ones in rounds, with one chain for the early registers of a leaf net, as long as its earliest needs
-# to reach the mean
+# Delay the early ones and trim the late ones in passes, since each step moves the mean and the other's registers
 set port_delay_count 0
-for {set round 1} {$round <= $port_clock_rounds} {incr round} {
-  set floor [expr {$mean - $port_clock_window}]
-  set early {}
-  set earliest {}
-  dict for {name time} $arrivals {
-    if {$time < $floor} {
-      set iterm [[dict get $port_registers $name] findITerm CLK]
-      set net_name [[$iterm getNet] getName]
-      dict lappend early $net_name $iterm
-      if {![dict exists $earliest $net_name] || $time < [dict get $earliest $net_name]} {
-        dict set earliest $net_name $time
+for {set pass 1} {$pass <= $port_clock_rounds} {incr pass} {
+  set pass_start $port_delay_count
+  set pass_moved 0
+  # Delay the early ones in rounds, with one chain for the early registers of a leaf net, as long as its earliest needs
+  # to reach the mean
+  for {set round 1} {$round <= $port_clock_rounds} {incr round} {
+    set floor [expr {$mean - $port_clock_window}]
+    set early {}
+    set earliest {}
+    dict for {name time} $arrivals {
+      if {$time < $floor} {
+        set iterm [[dict get $port_registers $name] findITerm CLK]
+        set net_name [[$iterm getNet] getName]
+        dict lappend early $net_name $iterm
+        if {![dict exists $earliest $net_name] || $time < [dict get $earliest $net_name]} {
+          dict set earliest $net_name $time
+        }
       }
     }
+    if {![dict size $early]} {
+      break
+    }
+    set added 0
+    dict for {net_name iterms} $early {
+      set x 0
+      set y 0
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+      }
+      set x [expr {$x / [llength $iterms]}]
+      set y [expr {$y / [llength $iterms]}]
+      set count [expr {max(1, int(round(($mean - [dict get $earliest $net_name]) / $port_clock_step)))}]
+      set net [$block findNet $net_name]
+      for {set k 0} {$k < $count} {incr k} {
+        set index [incr port_delay_count]
+        set delay [odb::dbInst_create $block $port_delay_master "port_clock_delay_$index"]
+        set delayed [odb::dbNet_create $block "port_clock_delayed_$index"]
+        $delayed setSigType CLOCK
+        [$delay findITerm A] connect $net
+        [$delay findITerm Y] connect $delayed
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        set net $delayed
+      }
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr added $count
+    }
+    set arrivals [port_arrivals]
+    set mean [register_mean]
+    set times [lsort -real [dict values $arrivals]]
+    puts [format "CTS: balancing round %d added %d delay buffers on %d leaf nets, port registers from %.1f to %.1f ps, mean %.1f ps" \
+      $round $added [dict size $early] [lindex $times 0] [lindex $times end] $mean]
   }
-  if {![dict size $early]} {
+
+  # A delay chain serves every early register of its leaf net and is as long as the earliest one needs, so the leaf's
+  # later registers, and all of them once the chains have raised the mean, can end up late. Each late register on a chain
+  # moves up the chain by as many buffers as it is late, in rounds.
+  for {set round 1} {$round <= $port_clock_rounds} {incr round} {
+    set moved 0
+    dict for {name time} $arrivals {
+      set steps [expr {int(($time - $mean) / $port_clock_step)}]
+      if {$time <= $mean + $port_clock_window || $steps < 1} {
+        continue
+      }
+      set iterm [[dict get $port_registers $name] findITerm CLK]
+      set net [$iterm getNet]
+      for {set k 0} {$k < $steps} {incr k} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match port_clock_delay_* [[$driver getInst] getName]]} {
+          break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      if {$net ne [$iterm getNet]} {
+        $iterm disconnect
+        $iterm connect $net
+        incr moved
+        incr pass_moved
+      }
+    }
+    if {!$moved} {
+      break
+    }
+    set arrivals [port_arrivals]
+    set mean [register_mean]
+    set times [lsort -real [dict values $arrivals]]
+    puts [format "CTS: trimming round %d moved %d port registers up their delay chains, port registers from %.1f to %.1f ps, mean %.1f ps" \
+      $round $moved [lindex $times 0] [lindex $times end] $mean]
+  }
+  if {$port_delay_count == $pass_start && !$pass_moved} {
     break
   }
-  set added 0
-  dict for {net_name iterms} $early {
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
-    }
-    set x [expr {$x / [llength $iterms]}]
-    set y [expr {$y / [llength $iterms]}]
-    set count [expr {max(1, int(round(($mean - [dict get $earliest $net_name]) / $port_clock_step)))}]
-    set net [$block findNet $net_name]
-    for {set k 0} {$k < $count} {incr k} {
-      set index [incr port_delay_count]
-      set delay [odb::dbInst_create $block $port_delay_master "port_clock_delay_$index"]
-      set delayed [odb::dbNet_create $block "port_clock_delayed_$index"]
-      $delayed setSigType CLOCK
-      [$delay findITerm A] connect $net
-      [$delay findITerm Y] connect $delayed
-      $delay setLocation $x $y
-      $delay setPlacementStatus PLACED
-      set net $delayed
-    }
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    incr added $count
-  }
-  set arrivals [port_arrivals]
-  set mean [register_mean]
-  set times [lsort -real [dict values $arrivals]]
-  puts [format "CTS: balancing round %d added %d delay buffers on %d leaf nets, port registers from %.1f to %.1f ps, mean %.1f ps" \
-    $round $added [dict size $early] [lindex $times 0] [lindex $times end] $mean]
 }
+puts "CTS: removed [remove_idle_buffers] delay buffers left without loads"
 
 # Report the late ones, which delay buffers can't bring nearer
 set late 0

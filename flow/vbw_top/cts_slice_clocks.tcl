@@ -42,14 +42,16 @@ proc rise_arrival {pin} {
   return $latest
 }
 
-# Remove tree buffers that drive nothing, repeatedly, since the slices left some leaves empty
+# Remove tree and port delay buffers that drive nothing, repeatedly, since the slices left some leaves empty and
+# the leaf and port balances can leave the end of a delay chain without registers
 proc remove_idle_buffers {} {
   set removed 0
   set found 1
   while {$found} {
     set found 0
     foreach inst [[ord::get_db_block] getInsts] {
-      if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]]} {
+      if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]] &&
+          ![string match port_clock_delay_* [$inst getName]] && ![string match leaf_clock_delay_* [$inst getName]]} {
         continue
       }
       set output [[$inst findITerm Y] getNet]
@@ -82,6 +84,10 @@ foreach inst [$block getInsts] {
   }
 }
 dict for {group pins} $slices {
+  # A slice trunk from cts_trunks.tcl is headed by the slice buffer already
+  if {[$block findInst "slice_clock_buffer_$group"] ne "NULL"} {
+    continue
+  }
   set root [dict get $roots $group]
   set buffer [odb::dbInst_create $block $buffer_master "slice_clock_buffer_$group"]
   set net [odb::dbNet_create $block "slice_clock_$group"]

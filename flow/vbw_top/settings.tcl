@@ -147,14 +147,20 @@ set grt_allow_congestion 1
 set grt_congestion_iterations 10
 # The repair at global route finished in about 15 minutes without overflow, but the incremental route after its hold
 # repair stopped, on congestion (GRT-0116) and on an edge usage of 65535 (GRT-0229) in two runs (top-route-3). The
-# top leaves repair to the ECO.
-set grt_repair 0
+# top routes every net again after the repair instead, which takes about three minutes.
+set grt_repair 1
+set grt_reroute 1
 # The detailed router stops after ten passes on this first pass, and the markers it leaves are counted as the routing
 # miss, so that the rest of the sign-off can judge the layout.
 set drt_end_iteration 10
 set route_violations_allowed 1
 set max_routing_layer M7
 set max_supply_layer M9
+# The ECO's incremental route of 17,316 touched nets had not ended after 90 minutes (top-route-3), so the top's ECO
+# routes the whole design again after its repair.
+set eco_reroute 1
+# A whole route takes about 40 minutes here, so the top's ECO runs one pass, and the second only reports its timing.
+set eco_second_pass 0
 
 # Bumps and drop analysis
 # VDD and VSS bumps each lie on a 50 um array, VSS offset by half a pitch in x and y, fed over their 16 um pads.
@@ -172,10 +178,25 @@ set slice_power_mw 10.0
 # Clock tree: the counter SRAMs join the register tree
 set ram_master fakeregfile_32x46
 set ram_clock_pins {rclk wclk}
-set cts_pre_scripts {cts_detach_rams.tcl}
-set cts_post_scripts {cts_slice_clocks.tcl cts_attach_rams.tcl cts_port_registers.tcl}
+# The ECO gives each SRAM clock pin a buffer of its own, beside the pin
+set eco_pre_scripts {eco_ram_clocks.tcl}
+set ram_clock_buffer BUFx8_ASAP7_75t_L
+set cts_pre_scripts {cts_detach_rams.tcl cts_trunks.tcl}
+set cts_post_scripts {cts_trunk_balance.tcl cts_leaf_balance.tcl cts_slice_clocks.tcl cts_attach_rams.tcl cts_port_registers.tcl}
 
-# Clock tree: the slices are clocked from the mux by a buffer of their own, and the tree builder balances the top's
+# Clock trunks: each group's mux drives a west tap, an east trunk along the spine and a slice trunk, with a buffer
+# every trunk_step, since a tree rooted at the sinks' centroid hung the west registers on 350 um leaf wires
+set trunk_buffer BUFx12_ASAP7_75t_L
+set trunk_step 80.0
+
+# Clock tree: leaves whose registers arrive more than the window before the registers' mean get BUFx2 delay chains
+# ahead of their drivers, since the ungated leaves arrived about 100 ps before the gated ones
+set leaf_clock_delay BUFx2_ASAP7_75t_L
+set leaf_clock_window 20
+set leaf_clock_step 18.6
+set leaf_clock_rounds 3
+
+# Clock tree: the slices are clocked from the mux by a trunk of their own, and the tree builder balances the top's
 # registers alone; a delay chain then brings them level with the slices' registers.
 set cts_insertion_delay 0
 set slice_clock_buffer BUFx12_ASAP7_75t_L
@@ -184,18 +205,19 @@ set slice_clock_delay_max 40
 # Delay of one BUFx12 driving the next at SS, as the first top tree measured it
 set slice_clock_step 21.5
 set slice_clock_rounds 4
-# Buffer the long runs from the muxes in the spine to the columns
+# Buffer long runs inside each tap's tree
 set cts_buffer_distance 60
 
 # Hand-off views
 set views_sdc constraints/vbw_top.views.sdc
 
 # Clock tree: the port registers, which the port budgets count from, are brought near the mean arrival at the top's
-# registers. Late ones take their clock gate's clock from higher up the tree, and early ones get delay buffers on their
-# clock pins. The sign-off holds each one within 47 ps of the mean, 5% of the period.
+# registers. Late ones take their clock gate's clock from higher up the tree, early ones get delay buffers on their
+# clock pins, and those that a shared chain left late move up it. The sign-off holds each one within 47 ps of the
+# mean, 5% of the period; the window leaves the rest to the routed wires.
 set port_register_ports {tri_valid tri_data* tri_ready list_valid* list_data* list_ready*}
 set port_clock_delay BUFx2_ASAP7_75t_L
-set port_clock_window 30
+set port_clock_window 20
 # Delay of one BUFx2 on a register leaf at SS, as the balancing measured it
 set port_clock_step 18.6
 set port_clock_rounds 4

@@ -126,6 +126,15 @@ of the runs that decided something follow the table.
      - 0
      - 0 router markers, DRC and LVS pass
      - 8,262 um2 of cells, 55,360 instances
+   * - top-cts-2
+     - vbw_top
+     - clock trunks and taps, leaf balance, global route with repair and a whole route again
+     - +0.69 (tree, after repair), -35.0 (global route, after repair)
+     - -511.5 (global route, after repair)
+     - -31.6 (tree, after repair), -68.2 (global route, after repair)
+     - 0
+     - not run
+     - port registers 770 to 843 ps against a mean of 800 ps (estimated)
    * - top-place-trial
      - vbw_top
      - placement on a stand-in slice view
@@ -151,4 +160,5 @@ of the runs that decided something follow the table.
    top-route-1
    top-route-2
    top-route-3
+   top-cts-2
    bench-mutants-1

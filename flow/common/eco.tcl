@@ -18,7 +18,9 @@ foreach {layer adjustment} $routing_layer_adjustments {
 }
 
 # Run the level's steps ahead of the repair, such as netlist changes that the ECO's route then takes up
+# Their new cells count as new below: they are legalized, and not locked where the step put them.
 set eco_pre_changes 0
+set known [known_cells]
 foreach script $eco_pre_scripts {
   source $level_dir/$script
 }
@@ -62,9 +64,11 @@ if {!$setup_needed && !$hold_needed && !$slew_violations && !$eco_pre_changes} {
 # Repair with the extracted wires, keeping placed cells where they are
 # Unchanged cells are locked around legalization, so that only new and resized cells move.
 set block [ord::get_db_block]
-set known [known_cells]
 set before {}
 foreach inst [$block getInsts] {
+  if {![dict exists $known [$inst getName]]} {
+    continue
+  }
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 set fillers {}

@@ -185,6 +185,9 @@ if {$eco_reroute} {
 }
 filler_placement $filler_cells
 global_connect
+# The detailed router keeps to the level's routing layers, not to the global router's: on the top, whose global route
+# also takes M8 at no capacity, the ECO's route of top-route-4 left 80 nets on M8.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 # Route the touched nets. A pin that the router finds no access to stops it, even on a net that was not touched:
 # take the wires off that cell's nets too and route again.
 for {set attempt 1} {1} {incr attempt} {

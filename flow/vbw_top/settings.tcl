@@ -178,9 +178,8 @@ set slice_power_mw 10.0
 # Clock tree: the counter SRAMs join the register tree
 set ram_master fakeregfile_32x46
 set ram_clock_pins {rclk wclk}
-# The ECO gives each SRAM clock pin a buffer of its own, beside the pin, and each tie cell's load a tie cell of its own
-set eco_pre_scripts {eco_ram_clocks.tcl eco_tie_fanout.tcl}
-set tie_separation 0
+# The ECO gives each SRAM clock pin a buffer of its own, beside the pin
+set eco_pre_scripts {eco_ram_clocks.tcl}
 set ram_clock_buffer BUFx8_ASAP7_75t_L
 set cts_pre_scripts {cts_detach_rams.tcl cts_trunks.tcl}
 set cts_post_scripts {cts_trunk_balance.tcl cts_leaf_balance.tcl cts_slice_clocks.tcl cts_attach_rams.tcl cts_port_registers.tcl}

@@ -93,7 +93,7 @@ $(NETLIST_DIR)/vbw_slice.v: sims_force
 	$(call write_netlist,vbw_slice,$(NETLIST_SLICE_ODB),)
 
 $(NETLIST_DIR)/vbw_top.v: sims_force
-	$(call write_netlist,vbw_top,$(NETLIST_TOP_ODB),SLICE_DIR=$(NETLIST_SLICE_VIEWS))
+	$(call write_netlist,vbw_top,$(NETLIST_TOP_ODB),SLICE_DIR=$(NETLIST_SLICE_VIEWS) ROUTE_VIEW_DIR=$(dir $(NETLIST_TOP_ODB))route_views)
 
 $(CELL_MODELS): scripts/liberty_models.py $(NETLISTS)
 	@mkdir -p $(@D)

@@ -135,6 +135,15 @@ of the runs that decided something follow the table.
      - 0
      - not run
      - port registers 770 to 843 ps against a mean of 800 ps (estimated)
+   * - top-route-4
+     - vbw_top
+     - clock trunks, repair at global route, ECO with a whole route again, whole sign-off run
+     - -91.2 (sign-off, SS)
+     - -2,396 (sign-off, SS)
+     - -96.2 (sign-off)
+     - 0
+     - 0 router markers; DRC and LVS fail around 976 unlegalized tie cells
+     - 7,936 um2 of cells, 50,482 instances
    * - top-place-trial
      - vbw_top
      - placement on a stand-in slice view
@@ -161,4 +170,5 @@ of the runs that decided something follow the table.
    top-route-2
    top-route-3
    top-cts-2
+   top-route-4
    bench-mutants-1

@@ -18,7 +18,12 @@ if {[info exists ::env(SLICE_DIR)] && $::env(SLICE_DIR) ne ""} {
 }
 # The slice is read by its routing view, without obstructions, and the floorplan draws the abstract's obstructions
 # as routing blockages over each slice (block_obstructions.tcl), which the power grid and both routers keep out of.
-set macro_lefs [list $lef_dir/fakeregfile_32x46.lef $build_dir/route_views/vbw_slice.route.lef]
+# A script that reads a database from another folder names that folder's routing view by ROUTE_VIEW_DIR.
+set route_view_dir $build_dir/route_views
+if {[info exists ::env(ROUTE_VIEW_DIR)] && $::env(ROUTE_VIEW_DIR) ne ""} {
+  set route_view_dir $::env(ROUTE_VIEW_DIR)
+}
+set macro_lefs [list $lef_dir/fakeregfile_32x46.lef $route_view_dir/vbw_slice.route.lef]
 set block_obstruction_lefs [list vbw_slice $slice_dir/vbw_slice.lef]
 set macro_libs [list $lib_dir/fakeregfile_32x46.lib $slice_dir/vbw_slice_%C.lib]
 

@@ -11,10 +11,13 @@ which holds the steering, the binning with eight 32x46 counter SRAMs, the
 memory BIST and the test clocking.
 
 The design is **not signed off**. The slice gives SIGNOFF PASS in the whole
-sign-off run (run slice-route-3). The top routes with no overflow and no
-router marker, and its whole sign-off run on the routed database, before
-the ECO's repair, fails on timing, clock skew and slew (run top-route-3).
-The RTL is not frozen.
+sign-off run (run slice-route-3). The top now runs the whole flow, ECO
+included, on clock trunks that took the port registers' skew from 308.5 to
+102.5 ps. Its whole sign-off run fails (run top-route-4): on timing (-91.2 ps
+setup, -96.2 ps hold), clock skew and slew, and on 976 tie cells that a step
+of that run's ECO left unlegalized and unrouted, which also failed
+placement, grid, routing, DRC and LVS. That step is out of the flow, and the
+flow without it has not been run. The RTL is not frozen.
 
 ![vbw_top routed, M4 to M6: the eight slices in two rows facing the spine, the input column on the west, the binning column and the counter SRAMs on the east](doc/images/vbw_top_routed.png)
 
@@ -33,13 +36,13 @@ The RTL is not frozen.
 | Slice cells | about 28,000 | 27,996 after synthesis | `make synth LEVEL=vbw_slice` |
 | Slice utilization | 54% | 54.7% placed, 59.1% routed (clock tree, hold and port buffers) | `make place`, `make signoff_slice` |
 | Slice outline | 1.4:1 | 81.27 x 113.94 um | `make floorplan LEVEL=vbw_slice` |
-| SLVT share | at most 28% per level | slice 0.49%, top 0.73%, routed | `make slvt_share LEVEL=...` |
-| Scan chains | every chain shifts and captures | slice 4 x 1,878 and top 16 chains of 4,328 to 4,499 flops pass shift, capture per phase and shift | `make scan_sim` (placed databases for the top) |
-| Top setup at 943 ps, SS, extracted | WNS at least 0 | open: -236.0 ps, hold -295.8 ps, routed top without the ECO (run top-route-3) | `make signoff_top` |
-| Top clocks | port registers within 47 ps of the mean, clock slew 60 ps | open: 308.5 ps and 269.6 ps (run top-route-3) | `make signoff_top` |
-| Top routing | no overflow, no violation | 0 global-route overflow, 0 router markers, DRC and LVS pass (run top-route-3) | `make route LEVEL=vbw_top`, `make signoff_top` |
+| SLVT share | at most 28% per level | slice 0.49%, top 1.59%, routed (run top-route-4) | `make slvt_share LEVEL=...` |
+| Scan chains | every chain shifts and captures | slice 4 x 1,878 and top 16 chains pass shift, capture per phase and shift on the routed netlists (slice-route-3, top-route-4) | `make scan_sim` |
+| Top setup at 943 ps, SS, extracted | WNS at least 0 | open: -91.2 ps, hold -96.2 ps (-46.8 ps in func), after the ECO (run top-route-4) | `make signoff_top` |
+| Top clocks | port registers within 47 ps of the mean, clock slew 60 ps | open: 102.5 ps and 74.3 ps, 69 pins (run top-route-4) | `make signoff_top` |
+| Top routing | no overflow, no violation | 0 global-route overflow, 0 router markers after the ECO; fails in the sign-off on 976 unrouted tie-cell nets and 80 nets on M8 (run top-route-4) | `make route LEVEL=vbw_top`, `make signoff_top` |
 | Top cells of its own | about 15,000 (specification), at most 45,000 at synthesis | 38,451 after synthesis | `make synth LEVEL=vbw_top` |
-| Static IR, functional, top | 2.0% at measured peak | passes in the sign-off run on the routed top (run top-route-3) | `make signoff_top` |
+| Static IR, functional, top | 2.0% at measured peak | not judged: the current of 976 unconnected tie cells cannot be counted (run top-route-4); passed in top-route-3 | `make signoff_top` |
 | Static IR, staggered shift, top | 2.5% | 0.81% VDD, 0.75% VSS on the placed top, an estimate without a clock tree | `make shift_ir LEVEL=vbw_top` |
 | Mutants caught | 26 of 30 and 14 of 20 | pass at both levels | `make test` |
 | Coverage, lines and branches | 90% | pass at both levels | `make test` |

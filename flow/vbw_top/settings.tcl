@@ -160,14 +160,13 @@ set routing_adjustment 0.10
 set grt_top_layer M8
 set grt_allow_congestion 1
 set grt_congestion_iterations 10
-# The repair at global route finished in about 15 minutes without overflow, but the incremental route after its hold
-# repair stopped, on congestion (GRT-0116) and on an edge usage of 65535 (GRT-0229) in two runs (top-route-3). The
-# top routes every net again after the repair instead, which takes about three minutes.
+# The repair at global route is followed by an incremental route of the nets that it changed. On the rebuilt top of
+# top-route-5, the whole route again after the repair read -109.9 ps setup, -4.8 ps hold and TNS -784.6 ps, and the
+# incremental route on the same database -19.1 ps, +4.7 ps and -341 ps, without the GRT-0116 and GRT-0229 stops that
+# it met on the netlist of top-route-3. The worst tenth of the nets by slack go first in the first route's congestion
+# rounds.
 set grt_repair 1
-set grt_reroute 1
-# Each whole route after a repair moved the wires that the repair had timed: the ECO's route of top-route-4 took setup
-# from +25.3 to -108.4 ps on list_ready into the lane muxes, nets whose congestion rounds had detoured them. The worst
-# tenth of the nets by slack go first in those rounds.
+set grt_reroute 0
 set grt_critical_nets 10
 # The port registers are balanced again on the routed clock wires ahead of the repair
 set grt_pre_repair_scripts {grt_port_registers.tcl}
@@ -177,11 +176,13 @@ set drt_end_iteration 10
 set route_violations_allowed 1
 set max_routing_layer M7
 set max_supply_layer M9
-# The ECO's incremental route of 17,316 touched nets had not ended after 90 minutes (top-route-3), so the top's ECO
-# routes the whole design again after its repair.
-set eco_reroute 1
-# A whole route takes about 40 minutes here, so the top's ECO runs one pass, and the second only reports its timing.
-set eco_second_pass 0
+# The ECO routes again only the nets whose cells changed or moved, and those on the detailed route's markers. Its whole
+# route again moved the wires that its repair had timed (top-route-4: from +25.3 to -108.4 ps on list_ready). The
+# incremental route sent 17,316 nets to the router after a repair from a global route that missed setup by about
+# 100 ps (top-route-3), and had not ended after 90 minutes; the ECO now starts from the incremental global route's
+# timing, with a smaller repair.
+set eco_reroute 0
+set eco_second_pass 1
 
 # Bumps and drop analysis
 # VDD and VSS bumps each lie on a 50 um array, VSS offset by half a pitch in x and y, fed over their 16 um pads.

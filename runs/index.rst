@@ -147,13 +147,13 @@ of the runs that decided something follow the table.
    * - slice-route-4
      - vbw_slice
      - rebuilt from synthesis to GDS and views; the detailed route's 2
-       markers cleared by the ECO; sign-off still running at the record
-     - +0.26 (global route, after repair), -11.5 (extracted, before the ECO)
+       markers cleared by the ECO; whole sign-off run: SIGNOFF PASS
+     - +5.16 (sign-off, SS)
      - not recorded
-     - +7.61 (global route, after repair), +4.15 (extracted, before the ECO)
+     - +4.65 (sign-off)
      - 0
-     - 2 router markers after 20 passes, 0 after the ECO
-     - not recorded
+     - 0 router markers after the ECO; DRC and LVS pass
+     - 5,164.9 um2 of cells on 8,712.9 um2 of core
    * - top-route-5
      - vbw_top
      - rebuilt from synthesis on the changed flow, through global routing;

@@ -52,7 +52,17 @@ markers and ended with none. The second pass read -14.5 ps setup and
 limit, changed 3 cells and routed 6 nets without a marker. The finishing
 stage's own timing of the final database: +6.71 ps setup, +5.36 ps hold.
 
-``signoff run signoff/vbw_slice.toml --record -j 8`` was started on this
-build; when this record was written it had passed every check that had
-ended, among them slack (45 of 45 items), electrical (19 of 19) and corners,
-and was still running.
+Sign-off
+--------
+
+``signoff run signoff/vbw_slice.toml --record -j 6`` on ``6_final.odb`` and
+``6_final.gds`` of this build, 1,600 s: SIGNOFF PASS, 26 checks pass; not
+applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record.
+Its recorded figures (``runs/signoff.csv``): setup slack +5.16 ps, hold
+slack +4.65 ps, cell area 5,164.9 um2 on a core of 8,712.9 um2, 3.37 mW,
+257,218 um of wire, 27,980 cells after synthesis, 53,179 timed endpoints.
+
+``make slvt_share LEVEL=vbw_slice``: 0.46% SLVT. ``make layout_figures
+LEVEL=vbw_slice`` fails on utilization only (59.28% of the core against the
+floorplan's 54% with 3 points of tolerance); insertion delay at SS 236.8 to
+379.2 ps, average 290.6 ps, register skew 142.4 ps; at FF 136.1 to 235.6 ps.

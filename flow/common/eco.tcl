@@ -4,9 +4,11 @@ source flow/common/open.tcl
 set ::clock_tree_built 1
 set eco_input $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
-load_design $build_dir/$eco_input.odb func
-set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer $cts_wire_layer
+# The constraints are read once the extracted wires are, below: the port budgets' reference register is the one nearest
+# the mean clock arrival when the SDC is read, and read without wires it can lie far from the mean of the routed tree
+# (31 ps late on a global route of top-route-6), which shifts every port path by as much.
+puts "Reading $build_dir/$eco_input.odb"
+read_db $build_dir/$eco_input.odb
 set grt_layer [expr {$grt_top_layer eq "" ? $max_routing_layer : $grt_top_layer}]
 set_routing_layers -signal $min_routing_layer-$grt_layer -clock $min_clock_routing_layer-$grt_layer
 set_global_routing_layer_adjustment $min_routing_layer-$grt_layer $routing_adjustment
@@ -57,6 +59,9 @@ foreach script $eco_pre_scripts {
 foreach session_corner $session_corners {
   read_spef -corner $session_corner $build_dir/$eco_input.spef
 }
+prepare_design func
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $cts_wire_layer
 unset_case_analysis [get_ports $scan_enable_port]
 
 # Time the scan enable's hold as capture mode does, from the mean clock arrival, so that its hold is repaired too

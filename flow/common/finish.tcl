@@ -2,8 +2,10 @@
 
 source flow/common/open.tcl
 set ::clock_tree_built 1
-load_design $build_dir/5_eco_2.odb func
-set_propagated_clock [all_clocks]
+# The constraints are read after the extracted wires, so that the port budgets refer to the register nearest the
+# routed tree's mean clock arrival, as in the ECO
+puts "Reading $build_dir/5_eco_2.odb"
+read_db $build_dir/5_eco_2.odb
 
 # Write the database and the DEF before extraction, which drops the router's patches
 write_db $build_dir/6_final.odb
@@ -16,6 +18,8 @@ write_spef $build_dir/6_final.spef
 foreach session_corner $session_corners {
   read_spef -corner $session_corner $build_dir/6_final.spef
 }
+prepare_design func
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 report_tns

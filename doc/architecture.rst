@@ -1147,3 +1147,14 @@ sections above describe the design as built.
 These changes were checked by the testbench, the binning unit test and the
 placement runs named in the run records. They have not had a review by
 reviewers outside the work, as the plan had.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d972335, the last commit that changed ``rtl/``.
+Both levels were built from it to GDS: the slice signed off on it (run
+slice-route-4), and the top's misses stand in ``signoff/pending`` as layout and
+timing items, none of which asks for an RTL change. From the freeze on, a
+change to ``rtl/`` names the report, the review finding or the failing test
+that asks for it, in its commit message and in the run record of the build that
+takes it up.

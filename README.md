@@ -21,7 +21,7 @@ top now gives each load a tie cell of its own at synthesis, and the rebuilt
 top (run top-route-5) placed them beside their loads. That rebuild reached
 global routing on the changed flow (-109.9 ps setup, -4.8 ps hold after the
 repair and the whole route again) and has not been signed off; the slice's
-rebuild (run slice-route-4) had not finished its ECO. The RTL is not frozen.
+rebuild (run slice-route-4) had not finished its ECO. The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*): a change to it needs a reason from a report, a review finding or a failing test.
 
 ![vbw_top routed, M4 to M6: the eight slices in two rows facing the spine, the input column on the west, the binning column and the counter SRAMs on the east](doc/images/vbw_top_routed.png)
 

@@ -1,0 +1,71 @@
+top-route-6: the top's incremental routes and its whole sign-off
+================================================================
+
+The top of top-route-5 was taken on from its clock tree (``4_cts.odb``,
+balanced on the slice views of the slice's tree) with the flow changes of
+commits 6cc0f0e and 9c44779: an incremental global route of the nets that
+the repair changed, in place of a whole route again (``grt_reroute`` 0), the
+same in the ECO (``eco_reroute`` 0, two passes), and the constraints read
+after the extracted wires in the ECO and the finishing stage. From global
+routing on, the top read the final slice views of slice-route-4, which signed
+off in this run (``signoff run signoff/vbw_slice.toml --record -j 6``:
+SIGNOFF PASS, +5.16 ps setup, +4.65 ps hold). Their clock latency lies within
+6 ps of the tree views' (``max_clock_tree_path`` 341.9 against 336.0 ps at SS,
+219.9 against 213.9 ps at FF).
+
+Global route
+------------
+
+The make target's two sessions ran first (``make global_route``, 8 threads):
+
+- The steps session's first route, timed with the final slice views, read
+  -91.4 ps setup, and its port register balance ended at 833.1 to 902.3 ps
+  against a mean of 855.0 ps, with 53 port registers more than 20 ps past
+  the mean (top-route-5: 834.1 to 889.5 ps).
+- The routing session's first route read -147.6 ps setup; its setup repair
+  stopped at once in the incremental route with GRT-0228 (an edge usage of
+  65535 on a horizontal edge at the west edge of the die).
+
+A diagnostic session on that steps database (the flow's script with the
+repair off, then the constraints read again) found the cause of the larger
+miss in the clock trunks: the four trunks run along the spine between the
+slice rows, and the global route took the segments ``clock_trunk_*_3`` and
+``clock_trunk_0_4`` round detours of 333 to 402 um for about 71 um of
+straight line (116 to 176 um in the route of top-route-5), which put up to
+143 ps on one trunk buffer. The trunk nets are ripped up with the other
+nets in the spine's overflow rounds, and which ones take the detour changes
+from route to route. The same session showed that the port budgets'
+reference register, chosen when the SDC is read and so without wires, lay
+31 ps after the routed tree's mean arrival. The ECO and the finishing stage
+now read the constraints after the extracted wires; the global route still
+reads them at its start.
+
+The routing session was then run again on the steps database of top-route-5
+(written with the tree views), in a folder of its own with the flow's
+``global_route.tcl`` at commit 6cc0f0e, 8 threads:
+
+=========================================  ==================================
+Step                                       Result
+=========================================  ==================================
+First route                                -94.9 ps setup, -42.9 ps hold
+Setup repair, incremental route            1,027 endpoints, to +0.015 ps by
+                                           its estimate
+Hold repair, incremental route             992 endpoints, -128.3 ps
+                                           (``bist_start``'s test-mode hold);
+                                           30 minutes for 3 buffers, ending
+                                           at -29.0 ps
+After the incremental route                -46.9 ps setup (``list_ready[4]``
+                                           into lane 4's skid entries),
+                                           -26.6 ps hold (``bist_start``),
+                                           TNS -1,595.8 ps
+Session                                    about 52 minutes
+=========================================  ==================================
+
+The hold repair took so long because with the global route's parasitics
+each hold buffer reroutes its nets incrementally and recounts the overflow
+of the whole grid (a stack sample showed ``FastRouteCore::getOverflow3D``
+under ``RepairHold::makeHoldDelay``).
+
+This database went on to detailed routing. A make rebuild from the tree
+reruns the steps session with the final slice views, which gives the steps
+database whose routing session stopped on GRT-0228.

@@ -30,18 +30,18 @@ rebuild (run slice-route-4) had not finished its ECO. The RTL is frozen at commi
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Stamp rate between flushes | at least 100% | 106.7% (1.11 stamps per cycle over the workload) | `signoff run signoff/vbw_top.toml --only bench` |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (run slice-route-3) | `make signoff_slice` |
-| Slice setup at 943 ps, SS, 5% OCV, extracted | WNS at least 0 | +0.04 ps (run slice-route-3) | `make signoff_slice` |
-| Slice hold at SS, TT and FF, every mode | WNS at least 0 | +6.9 ps (FF), every mode | `make signoff_slice` (run slice-route-3) |
-| Slice slew, capacitance and fanout | within Liberty's limits | pass (run slice-route-3) | `make signoff_slice` |
-| Slice routing, DRC and LVS | no violation beyond a stock block's | 0 router markers, DRC and LVS pass | `make signoff_slice` (run slice-route-3) |
-| Slice static IR, functional | 0.4% at measured peak | 0.31% at the workload's 3.33 mW | `make signoff_slice` (run slice-route-3) |
-| Slice static IR, staggered shift | 0.5% | 0.38% VDD, 0.37% VSS at 10.2 mW (routed slice, gate-level shift activity) | `make shift_ir LEVEL=vbw_slice` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (run slice-route-4) | `make signoff_slice` |
+| Slice setup at 943 ps, SS, 5% OCV, extracted | WNS at least 0 | +5.16 ps (run slice-route-4) | `make signoff_slice` |
+| Slice hold at SS, TT and FF, every mode | WNS at least 0 | +4.65 ps, every mode | `make signoff_slice` (run slice-route-4) |
+| Slice slew, capacitance and fanout | within Liberty's limits | pass (run slice-route-4) | `make signoff_slice` |
+| Slice routing, DRC and LVS | no violation beyond a stock block's | 0 router markers after the ECO, DRC and LVS pass | `make signoff_slice` (run slice-route-4) |
+| Slice static IR, functional | 0.4% at measured peak | 0.204% VDD, 0.277% VSS at the workload's 3.37 mW | `make signoff_slice` (run slice-route-4) |
+| Slice static IR, staggered shift | 0.5% | 0.422% VDD, 0.391% VSS (routed slice of slice-route-4, gate-level shift activity) | `make shift_ir LEVEL=vbw_slice` |
 | Slice cells | about 28,000 | 27,996 after synthesis | `make synth LEVEL=vbw_slice` |
-| Slice utilization | 54% | 54.7% placed, 59.1% routed (clock tree, hold and port buffers) | `make place`, `make signoff_slice` |
+| Slice utilization | 54% | open: 59.28% routed (run slice-route-4; clock tree, hold and port buffers) | `make layout_figures LEVEL=vbw_slice` |
 | Slice outline | 1.4:1 | 81.27 x 113.94 um | `make floorplan LEVEL=vbw_slice` |
-| SLVT share | at most 28% per level | slice 0.49%, top 1.59%, routed (run top-route-4) | `make slvt_share LEVEL=...` |
-| Scan chains | every chain shifts and captures | slice 4 x 1,878 and top 16 chains pass shift, capture per phase and shift on the routed netlists (slice-route-3, top-route-4) | `make scan_sim` |
+| SLVT share | at most 28% per level | slice 0.46% (run slice-route-4), top 1.59% (run top-route-4), routed | `make slvt_share LEVEL=...` |
+| Scan chains | every chain shifts and captures | slice 4 x 1,878 (slice-route-4) and top 16 chains (top-route-4) pass shift, capture per phase and shift on the routed netlists | `make scan_sim` |
 | Top setup at 943 ps, SS, extracted | WNS at least 0 | open: -91.2 ps, hold -96.2 ps (-46.8 ps in func), after the ECO (run top-route-4) | `make signoff_top` |
 | Top clocks | port registers within 47 ps of the mean, clock slew 60 ps | open: 102.5 ps and 74.3 ps, 69 pins (run top-route-4) | `make signoff_top` |
 | Top routing | no overflow, no violation | 0 global-route overflow, 0 router markers after the ECO; fails in the sign-off on 976 unrouted tie-cell nets and 80 nets on M8 (run top-route-4) | `make route LEVEL=vbw_top`, `make signoff_top` |

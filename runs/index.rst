@@ -165,6 +165,16 @@ of the runs that decided something follow the table.
      - 0
      - not run
      - 976 tie cells placed beside their loads
+   * - top-route-6
+     - vbw_top
+     - incremental route after the repairs at global route and in the ECO;
+       final slice views from global routing on
+     - -46.9 (global route, after repair)
+     - -1,595.8 (global route)
+     - -26.6 (global route, after repair)
+     - 0
+     - detailed route running at this record
+     - see top-route-6
    * - top-place-trial
      - vbw_top
      - placement on a stand-in slice view
@@ -194,4 +204,5 @@ of the runs that decided something follow the table.
    top-route-4
    slice-route-4
    top-route-5
+   top-route-6
    bench-mutants-1

@@ -66,6 +66,15 @@ each hold buffer reroutes its nets incrementally and recounts the overflow
 of the whole grid (a stack sample showed ``FastRouteCore::getOverflow3D``
 under ``RepairHold::makeHoldDelay``).
 
-This database went on to detailed routing. A make rebuild from the tree
+A third session on the same steps database (a copy of the script, outside
+make, with 3 cores free for it) ran the hold repair on placement estimates
+inside the incremental route instead, which took about a minute: 872 hold
+buffers to +8.0 ps on that estimate. After the incremental route it read
+-83.1 ps setup (``tri_valid`` into the input column's clock gate enables,
+which the hold buffers had padded), -42.9 ps hold (lane 7 into bank 5's
+SRAM, which the placement estimate did not show) and TNS -12,483.7 ps. The
+flow keeps the hold repair on the global route's parasitics.
+
+The database of the second session went on to detailed routing. A make rebuild from the tree
 reruns the steps session with the final slice views, which gives the steps
 database whose routing session stopped on GRT-0228.

@@ -40,6 +40,7 @@ rebuild (run slice-route-4) had not finished its ECO. The RTL is frozen at commi
 | Slice cells | about 28,000 | 27,996 after synthesis | `make synth LEVEL=vbw_slice` |
 | Slice utilization | 54% | open: 59.28% routed (run slice-route-4; clock tree, hold and port buffers) | `make layout_figures LEVEL=vbw_slice` |
 | Slice outline | 1.4:1 | 81.27 x 113.94 um | `make floorplan LEVEL=vbw_slice` |
+| Slice final cell area | follows from the outline and the utilization | 5,164.9 um2 in 30,743 instances (taps, fill and decap apart) on a core of 78.52 x 110.97 um, 8,712.9 um2 (run slice-route-4) | `make layout_figures LEVEL=vbw_slice` |
 | SLVT share | at most 28% per level | slice 0.46% (run slice-route-4), top 1.59% (run top-route-4), routed | `make slvt_share LEVEL=...` |
 | Scan chains | every chain shifts and captures | slice 4 x 1,878 (slice-route-4) and top 16 chains (top-route-4) pass shift, capture per phase and shift on the routed netlists | `make scan_sim` |
 | Top setup at 943 ps, SS, extracted | WNS at least 0 | open: -91.2 ps, hold -96.2 ps (-46.8 ps in func), after the ECO (run top-route-4) | `make signoff_top` |

@@ -169,12 +169,12 @@ of the runs that decided something follow the table.
      - vbw_top
      - incremental route after the repairs at global route and in the ECO;
        final slice views from global routing on
-     - -46.9 (global route, after repair)
-     - -1,595.8 (global route)
-     - -26.6 (global route, after repair)
+     - -46.9 (global route, after repair), -47.95 (routed, extracted)
+     - -1,595.8 (global route), -1,358.9 (routed, extracted)
+     - -26.6 (global route, after repair), -61.11 (routed, extracted)
      - 0
-     - detailed route running at this record
-     - see top-route-6
+     - 0 router markers after the detailed route; ECO unfinished
+     - 7,954.1 um2 of cells, 50,646 instances (routed)
    * - top-place-trial
      - vbw_top
      - placement on a stand-in slice view

@@ -78,3 +78,49 @@ flow keeps the hold repair on the global route's parasitics.
 The database of the second session went on to detailed routing. A make rebuild from the tree
 reruns the steps session with the final slice views, which gives the steps
 database whose routing session stopped on GRT-0228.
+
+Detailed route and ECO
+----------------------
+
+=========================================  ==================================
+Stage                                      Result
+=========================================  ==================================
+Detailed route, 12 threads                 77.6 min, 30 GB; 20,340 markers
+                                           after the first pass, 3,975 after
+                                           the second, 0 after the tenth
+Extraction                                 48 s
+ECO, before repair (extracted, constraints -47.95 ps setup, -61.11 ps hold,
+read after the wires)                      TNS -1,358.9 ps, 188 pins over
+                                           the slew limit, no marker to
+                                           route again
+ECO repair                                 8 slice clock buffers; 76
+                                           buffers and 84 resized cells for
+                                           slew; setup to +25.1 ps by its
+                                           estimate (183 endpoints, 139
+                                           resized cells); hold from -57.0
+                                           to -33.3 ps (571 endpoints, one
+                                           hold buffer, RSZ-0064); 1,814
+                                           cells new or changed, 3,100 nets
+                                           to the router
+ECO incremental global route               still routing after 35 minutes
+                                           (maze routing in
+                                           ``endIncremental``), see below
+=========================================  ==================================
+
+The hold repair of the ECO stopped on lane 7's receive registers, fed from
+slice 7's outputs. On the route's extraction without the ECO's slice clock
+buffers (a diagnostic session outside make) that path read -3.6 ps hold
+and +619.9 ps setup at SS, so the buffers that the repair did not insert had
+room. With the slice clock pins on buffers of their own, the slices launch
+earlier than before, which makes the -33 ps. Why the repair inserted one
+buffer and stopped was not found; its log shows EST-0027 (no estimated
+parasitics for the new nets) ahead of the hold repair.
+
+Clocks of the routed top on its extraction (``make layout_figures
+LEVEL=vbw_top LAYOUT_ODB=build/vbw_top/5_route.odb
+LAYOUT_SPEF=build/vbw_top/5_route.spef``): insertion delay 658.9 to
+951.9 ps at SS (mean 877.6 ps), register skew 293.0 ps; the slices' clock
+pins 533.7 to 587.6 ps; at FF 387.3 to 594.1 ps and 206.8 ps. Cells 7,954.1
+um2 in 50,646 instances, with the slices and SRAMs 69.81% of the core of
+487.62 x 242.73 um. ``make slvt_share LEVEL=vbw_top
+SLVT_ODB=build/vbw_top/5_route.odb``: 1.07% SLVT.

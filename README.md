@@ -11,19 +11,18 @@ which holds the steering, the binning with eight 32x46 counter SRAMs, the
 memory BIST and the test clocking.
 
 The design is **not signed off**. The slice gives SIGNOFF PASS in the whole
-sign-off run (run slice-route-3). The top now runs the whole flow, ECO
-included, on clock trunks that took the port registers' skew from 308.5 to
-102.5 ps. Its whole sign-off run fails (run top-route-4): on timing (-91.2 ps
-setup, -96.2 ps hold), clock skew and slew, and on 976 tie cells that a step
-of that run's ECO left unlegalized and unrouted, which also failed
-placement, grid, routing, DRC and LVS. That step is out of the flow: the
-top now gives each load a tie cell of its own at synthesis, and the rebuilt
-top (run top-route-5) placed them beside their loads. That rebuild reached
-global routing on the changed flow (-109.9 ps setup, -4.8 ps hold after the
-repair and the whole route again) and has not been signed off; the slice's
-rebuild (run slice-route-4) had not finished its ECO. The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*): a change to it needs a reason from a report, a review finding or a failing test.
+sign-off run (run slice-route-4: +5.16 ps setup, +4.65 ps hold). The top's
+last whole sign-off run fails (run top-route-4): on timing (-91.2 ps setup,
+-96.2 ps hold), clock skew and slew, and on 976 tie cells that a step of
+that run's ECO left unlegalized, which also failed placement, grid, routing,
+DRC and LVS. That step is out of the flow, and the rebuilt top places a tie
+cell beside each load. The rebuilt top now routes only the changed nets
+after each repair; it reached a detailed route with 0 markers (run
+top-route-6: -47.95 ps setup, -61.11 ps hold on its extraction before the
+ECO), and its ECO's incremental route had not ended when that run was
+recorded, so it has not been signed off. The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*): a change to it needs a reason from a report, a review finding or a failing test.
 
-![vbw_top routed, M4 to M6: the eight slices in two rows facing the spine, the input column on the west, the binning column and the counter SRAMs on the east](doc/images/vbw_top_routed.png)
+![vbw_top routed (run top-route-4), M4 to M6: the eight slices in two rows facing the spine, the input column on the west, the binning column and the counter SRAMs on the east](doc/images/vbw_top_routed.png)
 
 ## Targets and results
 
@@ -43,9 +42,9 @@ rebuild (run slice-route-4) had not finished its ECO. The RTL is frozen at commi
 | Slice final cell area | follows from the outline and the utilization | 5,164.9 um2 in 30,743 instances (taps, fill and decap apart) on a core of 78.52 x 110.97 um, 8,712.9 um2 (run slice-route-4) | `make layout_figures LEVEL=vbw_slice` |
 | SLVT share | at most 28% per level | slice 0.46% (run slice-route-4), top 1.59% (run top-route-4), routed | `make slvt_share LEVEL=...` |
 | Scan chains | every chain shifts and captures | slice 4 x 1,878 (slice-route-4) and top 16 chains (top-route-4) pass shift, capture per phase and shift on the routed netlists | `make scan_sim` |
-| Top setup at 943 ps, SS, extracted | WNS at least 0 | open: -91.2 ps, hold -96.2 ps (-46.8 ps in func), after the ECO (run top-route-4) | `make signoff_top` |
-| Top clocks | port registers within 47 ps of the mean, clock slew 60 ps | open: 102.5 ps and 74.3 ps, 69 pins (run top-route-4) | `make signoff_top` |
-| Top routing | no overflow, no violation | 0 global-route overflow, 0 router markers after the ECO; fails in the sign-off on 976 unrouted tie-cell nets and 80 nets on M8 (run top-route-4) | `make route LEVEL=vbw_top`, `make signoff_top` |
+| Top setup at 943 ps, SS, extracted | WNS at least 0 | open: -91.2 ps, hold -96.2 ps (-46.8 ps in func), after the ECO (run top-route-4); -47.95 ps and -61.11 ps on the extraction of top-route-6's detailed route, before its ECO | `make signoff_top` |
+| Top clocks | port registers within 47 ps of the mean, clock slew 60 ps | open: 102.5 ps and 74.3 ps, 69 pins (run top-route-4); the global route detours the clock trunks along the spine (top-route-6) | `make signoff_top` |
+| Top routing | no overflow, no violation | open: fails in the sign-off on 976 unrouted tie-cell nets and 80 nets on M8 (run top-route-4); 0 global-route overflow and 0 router markers after the detailed route of top-route-6, not signed off | `make route LEVEL=vbw_top`, `make signoff_top` |
 | Top cells of its own | about 15,000 (specification), at most 45,000 at synthesis | 39,424 after synthesis, of which 976 tie cells, one for each load (run top-route-5) | `make synth LEVEL=vbw_top` |
 | Static IR, functional, top | 2.0% at measured peak | not judged: the current of 976 unconnected tie cells cannot be counted (run top-route-4); passed in top-route-3 | `make signoff_top` |
 | Static IR, staggered shift, top | 2.5% | 0.81% VDD, 0.75% VSS on the placed top, an estimate without a clock tree | `make shift_ir LEVEL=vbw_top` |

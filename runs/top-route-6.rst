@@ -79,6 +79,34 @@ The database of the second session went on to detailed routing. A make rebuild f
 reruns the steps session with the final slice views, which gives the steps
 database whose routing session stopped on GRT-0228.
 
+Clock trunk routes
+------------------
+
+The routing session's first route on each steps database, with the flow's
+``-critical_nets_percentage 10`` and, in copies of the script outside make
+(4 threads, repair off), with 0, gave identical guides and identical slack
+(-147.6 and -94.9 ps): the option changed nothing on this design, and the
+route repeats for a given database. The lengths of the trunk segments'
+guides (um):
+
+==========================  ======  ======  ======  ======  ======  ======
+Route                       0_3     0_4     1_3     2_3     3_3     3_4
+==========================  ======  ======  ======  ======  ======  ======
+top-route-5, incremental    116     261     176     173     151     223
+top-route-6, DR input       273     265     322     355     182     260
+top-route-6, make's steps   333     361     382     380     402     276
+==========================  ======  ======  ======  ======  ======  ======
+
+The segments ``clock_trunk_*_3`` run from x = 221 to 236 um to x = 292 to
+313 um along the spine at y = 122 um. In the longest route, segment 1_3
+left the spine on M7 over slice 2, ran on M6 at y = 35 um over the slices,
+and came back up on M7 over slice 3: the spine's horizontal tracks between
+slices 2 and 3 were full. Two ways out are left for the next run: keep the
+steps session's global route for the routing session
+(``write_global_route_segments`` and ``read_global_route_segments``, with
+the steps' own changes routed incrementally), so that the balance is timed
+on the wires that stay, and give the trunks room in the spine.
+
 Detailed route and ECO
 ----------------------
 

@@ -139,10 +139,23 @@ The hold repair of the ECO stopped on lane 7's receive registers, fed from
 slice 7's outputs. On the route's extraction without the ECO's slice clock
 buffers (a diagnostic session outside make) that path read -3.6 ps hold
 and +619.9 ps setup at SS, so the buffers that the repair did not insert had
-room. With the slice clock pins on buffers of their own, the slices launch
-earlier than before, which makes the -33 ps. Why the repair inserted one
-buffer and stopped was not found; its log shows EST-0027 (no estimated
-parasitics for the new nets) ahead of the hold repair.
+room. On that path the slice output ``smp_data[45]`` drives the register's D
+pin with nothing between (22.9 ps of wire at FF), and the slice's clock pin
+is reached through ``slice_clock_buffer_3`` at 314.6 ps. The ECO gives each
+slice clock pin a buffer of its own fed from the input of the buffer that
+drove it, which takes one stage off the slices' clock: the ECO then read
+-57.0 ps on the same receive registers.
+
+A copy of ``eco.tcl`` that stops after the hold repair, run on the same
+inputs with ``-verbose`` (outside make, 4 threads), showed why the repair
+did not close it: after the netlist steps and the slew and setup repair,
+2,458 drivers had no parasitics and 429 only some (``report_parasitic_annotation``),
+so the repair timed those nets on wire-load models (EST-0027). It inserted
+564 hold buffers in its first 190 iterations while the worst endpoint,
+lane 7's ``data_out[45]``, stayed at -56.07 ps throughout; the flow's ECO
+log shows only its last pass (one buffer) and RSZ-0064. The slice clock
+buffers' change of latency is the cause of the new miss, and the ECO's
+timing of its own new nets is not yet trustworthy before its second pass.
 
 Clocks of the routed top on its extraction (``make layout_figures
 LEVEL=vbw_top LAYOUT_ODB=build/vbw_top/5_route.odb

@@ -130,9 +130,11 @@ ECO repair                                 8 slice clock buffers; 76
                                            hold buffer, RSZ-0064); 1,814
                                            cells new or changed, 3,100 nets
                                            to the router
-ECO incremental global route               still routing after 35 minutes
-                                           (maze routing in
-                                           ``endIncremental``), see below
+ECO incremental global route               still maze routing in
+                                           ``endIncremental`` after 100
+                                           minutes, when the session's time
+                                           for the record ran out; the run
+                                           ended with the session
 =========================================  ==================================
 
 The hold repair of the ECO stopped on lane 7's receive registers, fed from

@@ -126,8 +126,8 @@ ECO repair                                 8 slice clock buffers; 76
                                            slew; setup to +25.1 ps by its
                                            estimate (183 endpoints, 139
                                            resized cells); hold from -57.0
-                                           to -33.3 ps (571 endpoints, one
-                                           hold buffer, RSZ-0064); 1,814
+                                           to -33.3 ps (571 endpoints;
+                                           RSZ-0064, see below); 1,814
                                            cells new or changed, 3,100 nets
                                            to the router
 ECO incremental global route               still maze routing in

@@ -2,13 +2,13 @@
 include = "signoff/vbw_top.limits.toml"
 design = "design.json"
 
-# The top's build folder; a study of another build of the same design sets it with -D top_build=FOLDER
-[vars]
-top_build = "build/vbw_top"
-
 # The test controller drives the four phase clocks from one source: a quarter period apart in shift, and from a common
 # edge in capture, where one of them pulses at a time
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
+
+# The top's build folder; a study of another build of the same design sets it with -D top_build=FOLDER
+[vars]
+top_build = "build/vbw_top"
 
 [files]
 synth = "$top_build/1_synth.v"

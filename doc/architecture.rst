@@ -887,19 +887,27 @@ Clock trees.
 
 Global routing uses M2 to M6 in the slice and M2 to M7 at the top, with
 clock nets from M4 up. It repairs setup and hold on the routed estimate and
-routes the changed nets again, unless the level sets ``grt_repair`` to 0,
-which leaves repair to the ECO. The top sets ``grt_reroute``: after the
-repair it routes every net again, in about three minutes, since the
-incremental route after a repair stopped on congestion (GRT-0116) and on an
-edge usage of 65535 (GRT-0229) there (top-route-3). That whole route moved
-the wires that the repair had timed, so the top's global router takes the
-worst tenth of the nets by slack first in its congestion rounds
-(``grt_critical_nets``, ``-critical_nets_percentage``), in this route, in the
-route after the repair and in the ECO's. Ahead of the repair the top runs
-the port register balance of the tree step again on the routed clock wires
-(``grt_port_registers.tcl``), whose arrivals differ from the tree's
-estimate by about 60 ps on average and 18 ps in spread (top-cts-2). Its new
-delay buffers are legalized with the repair's cells.
+routes the changed nets again (an incremental route), unless the level sets
+``grt_repair`` to 0, which leaves repair to the ECO, or ``grt_reroute``, which
+routes every net again after the repair. The top routes incrementally: its
+whole route again after the repair moved the wires that the repair had timed
+(top-route-4), and on the rebuilt top of top-route-5 the incremental route
+read -19.1 ps setup where the whole route read -109.9 ps. Each call of
+``global_route`` sets the router's congestion options anew, so the
+incremental route's calls repeat the level's: allowed congestion
+(``grt_allow_congestion``), the congestion iterations
+(``grt_congestion_iterations``) and the critical nets (``grt_critical_nets``,
+``-critical_nets_percentage``). Without them the router allowed no
+congestion inside the repair, and each hold buffer that left overflow made it
+rip up and reroute every net through the overflowing cells: the top's hold
+repair of top-route-6 took 30 minutes for 3 buffers. Ahead of the repair the
+top runs the port register balance of the tree step again on the routed clock
+wires (``grt_port_registers.tcl``), whose arrivals differ from the tree's
+estimate by about 60 ps on average and 18 ps in spread (top-cts-2). That
+step runs in a session of its own (``4_cts_steps.odb``), since its netlist
+edits left the routed estimate inconsistent for the repair in the same
+session (EST-0104, top-route-5). Its new delay buffers are legalized with
+the repair's cells.
 
 The functional mode drops the hold check of ``core_rst_n`` and
 ``bist_start``, which enter through synchronizers, while capture mode times
@@ -952,18 +960,29 @@ estimate and not as routed. On the slice the first pass left one such net
 with 20 pins over the slew limit, which the second pass cleared
 (slice-route-3).
 
-The top's ECO differs in three ways. Its incremental global route of 17,316
-touched nets had not ended after 90 minutes (top-route-3), so it takes the
-wires off every signal net after its repair and routes the whole design
-again (``eco_reroute``). Since that costs a whole detailed route, about 40
-minutes, its second pass only reports the timing of the first
-(``eco_second_pass`` 0). Ahead of the repair it gives each slice clock pin a
-``BUFx12`` of its own beside the pin, fed from the input of the slice
-trunk's last buffer, which then goes (``eco_macro_clocks.tcl``,
-``macro_clock_buffers.tcl``): that buffer drove two slices, whose pins read
-up to 64.8 ps of slew at TT with estimated wires on the tree of top-route-5.
-The same step checks that each SRAM clock pin has its ``BUFx8`` from the tree
-step.
+The ECO times the nets that it makes or changes by their placement
+(``est::set_parasitics_src placement``), while the others keep their
+extracted wires: with no estimate source it timed new nets by wire-load
+models (EST-0027), and on the top of top-route-6 it inserted 564 hold
+buffers while its worst endpoint stayed where it was. The endpoints that the
+hold repair leaves short (RSZ-0064) get delay buffers on their own data pin,
+one a round, while their setup slack at the slow corner keeps 100 ps
+(``eco_hold_chains``, ``eco_hold_chain_buffer``). The ECO's incremental
+global route repeats the level's congestion options, as at global routing:
+without its congestion iterations the router ran its default of 50, and the
+top's ECO route of top-route-6 had not ended after 100 minutes. The ECO's
+steps ahead of the repair (``eco_pre_scripts``) are empty on both levels.
+The ECO's detailed route routes every net again, however few the global
+router changed (top-route-7: 1,284 nets to the global router, 20,555
+markers after the detailed router's first pass and about 30 minutes a pass
+at 10 threads), so the top's second pass only reports the timing of the
+first (``eco_second_pass`` 0).
+The top's ECO gave each slice clock pin a buffer of its own there until
+top-route-6, fed from the input of the slice trunk's last buffer; that took
+one stage off the slices' clock, and the hold of lane 7's receive registers
+from slice 7 went from -3.6 to -57.0 ps. Each SRAM clock pin keeps the
+``BUFx8`` of its own that the tree step gives it (``cts_ram_clocks.tcl``,
+``macro_clock_buffers.tcl``).
 
 Finishing writes the database and the DEF before it extracts, for the same
 reason, and the netlist without filler, decap and tap cells. It then writes

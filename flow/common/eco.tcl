@@ -62,6 +62,10 @@ foreach session_corner $session_corners {
 prepare_design func
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $cts_wire_layer
+# Nets that the repair makes or changes are estimated from their placement, while the others keep their extracted
+# wires. With no estimate source the repair timed new nets by wire-load models (EST-0027): on the top of top-route-6,
+# 2,458 drivers had no parasitics when it repaired hold, and 564 hold buffers left the worst endpoint where it was.
+est::set_parasitics_src placement
 unset_case_analysis [get_ports $scan_enable_port]
 
 # Time the scan enable's hold as capture mode does, from the mean clock arrival, so that its hold is repaired too
@@ -95,6 +99,52 @@ if {!$setup_needed && !$hold_needed && !$slew_violations && !$eco_pre_changes &&
   exit
 }
 
+# Delay the endpoints that the hold repair leaves (RSZ-0064) by buffers on their own data pin
+# The repair can stop with endpoints short: on the top, an input port into a synchroniser stayed at -28.95 ps after
+# three buffers (top-route-6). Each round puts one delay buffer ahead of each such pin, beside it, where the pin's
+# setup slack at the slow corner covers eco_hold_chain_setup_room, and the rounds end when none is left short.
+proc eco_hold_chains {} {
+  global eco_hold_margin eco_hold_chain_buffer eco_hold_chain_rounds eco_hold_chain_setup_room
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inserted 0
+  for {set round 1} {$round <= $eco_hold_chain_rounds} {incr round} {
+    # The endpoints are read off the path ends before any other timing query, which can invalidate the path ends (an
+    # assertion in OpenSTA's edge table when a setup slack was asked for between them)
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+      lappend ends [get_property $path endpoint]
+    }
+    set short {}
+    foreach pin $ends {
+      if {[get_property $pin direction] ne "input" || [get_cells -quiet -of_objects $pin] eq ""} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup < $eco_hold_chain_setup_room} {
+        puts "ECO: hold chain: [get_full_name $pin] left short, its setup slack is $setup"
+        continue
+      }
+      lappend short $pin
+    }
+    if {![llength $short]} {
+      break
+    }
+    foreach pin $short {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      if {!$found} {
+        error "ECO: hold chain: [get_full_name $pin] has no shape to place a buffer by"
+      }
+      incr inserted
+      insert_buffer -buffer_cell $eco_hold_chain_buffer -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name hold_chain_$inserted -net_name hold_chain_net_$inserted
+    }
+    puts "ECO: hold chain round $round: [llength $short] pins delayed"
+  }
+  puts "ECO: hold chains: $inserted buffers"
+  report_worst_slack -min
+}
+
 # Repair with the extracted wires, keeping placed cells where they are
 # Unchanged cells are locked around legalization, so that only new and resized cells move.
 set block [ord::get_db_block]
@@ -114,10 +164,31 @@ foreach inst [$block getInsts] {
 foreach inst $fillers {
   odb::dbInst_destroy $inst
 }
+# The incremental route takes the level's congestion options here already: each call of global_route sets them anew,
+# and the reroutes inside the repair use those of -start_incremental (by default no congestion allowed and 50
+# iterations, which made the repair rip up and reroute every net through an overflowing cell after each change)
+set grt_options {}
+if {$grt_allow_congestion} {
+  lappend grt_options -allow_congestion
+}
+if {$grt_critical_nets > 0} {
+  lappend grt_options -critical_nets_percentage $grt_critical_nets
+}
 if {!$eco_reroute} {
-  global_route -start_incremental
+  global_route -start_incremental {*}$grt_options -congestion_iterations $grt_congestion_iterations
+}
+# The test ports' nets are repaired for slew too, which the mode's case analysis hides: on the routed top of
+# top-route-7 the input buffer of test_mode drove the four clock muxes' selects and the west column's gates with
+# 2.1 ns of slew at SS in sign-off, which times slew in every mode. The shift enable stays free afterwards.
+foreach port $test_case_ports {
+  unset_case_analysis [get_ports $port]
 }
 repair_design -slew_margin $eco_slew_margin
+foreach port $test_case_ports {
+  if {$port ne $scan_enable_port} {
+    set_case_analysis 0 [get_ports $port]
+  }
+}
 
 # Give the far loads of a net still near its slew limit a buffer beside them
 # repair_design leaves a net whose driver is fast and whose wire is slow: on the slice one scan enable net read
@@ -141,8 +212,13 @@ dict for {net_name pins} $far_loads {
   }
   set x 0.0
   set y 0.0
+  # A pin's own position counts, not its cell's origin: a slice's input pins lie on its spine edge, and the origins of
+  # the six slices that a broadcast bit reaches averaged to a point inside slice 1 (top-route-7)
   foreach pin $pins {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    if {!$found} {
+      error "ECO: far load [get_full_name $pin] has no shape to place a buffer by"
+    }
     set x [expr {$x + $pin_x}]
     set y [expr {$y + $pin_y}]
   }
@@ -157,6 +233,7 @@ if {$setup_needed} {
 }
 if {$hold_needed} {
   repair_timing -hold -hold_margin $eco_hold_margin
+  eco_hold_chains
 }
 set locked {}
 foreach inst [$block getInsts] {
@@ -216,19 +293,15 @@ foreach net [$block getNets] {
 }
 puts "ECO: $changed cells are new or changed; took the wires off $touched nets, and $unrouted nets go to the router"
 # A level that lets the detailed router take overflow does so here too: on the top, the incremental route after a
-# repair at global routing stopped on congestion that the full route had not left.
-set end_options {}
-if {$grt_allow_congestion} {
-  lappend end_options -allow_congestion
-}
+# repair at global routing stopped on congestion that the full route had not left. The level's congestion iterations
+# bound the route: without them the incremental route of the top's ECO ran the default 50 and had not ended after 100
+# minutes (top-route-6).
 if {$eco_reroute} {
-  if {$grt_critical_nets > 0} {
-    lappend end_options -critical_nets_percentage $grt_critical_nets
-  }
-  global_route {*}$end_options -congestion_iterations $grt_congestion_iterations \
+  global_route {*}$grt_options -congestion_iterations $grt_congestion_iterations \
     -congestion_report_file $report_dir/${eco_output}_congestion.rpt
 } else {
-  global_route -end_incremental {*}$end_options -congestion_report_file $report_dir/${eco_output}_congestion.rpt
+  global_route -end_incremental {*}$grt_options -congestion_iterations $grt_congestion_iterations \
+    -congestion_report_file $report_dir/${eco_output}_congestion.rpt
 }
 filler_placement $filler_cells
 global_connect

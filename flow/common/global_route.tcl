@@ -73,8 +73,13 @@ if {$grt_repair} {
   unset_case_analysis [get_ports $scan_enable_port]
   time_test_hold_inputs
   set known [known_cells]
+  # The incremental route takes the level's options: each call of global_route sets them anew, for the reroutes inside
+  # the repair as for the route at its end, and without them it allows no congestion and runs 50 congestion
+  # iterations. With congestion not allowed, every reroute inside the repair that left overflow ripped up and rerouted
+  # the nets through the overflowing cells, in up to 31 rounds: the top's hold repair took 30 minutes for 3 buffers
+  # (top-route-6).
   if {!$grt_reroute} {
-    global_route -start_incremental
+    global_route -start_incremental {*}$grt_options -congestion_iterations $grt_congestion_iterations
   }
   repair_design
   repair_timing -setup -setup_margin $setup_margin
@@ -86,7 +91,8 @@ if {$grt_repair} {
       -congestion_iterations $grt_congestion_iterations \
       -congestion_report_file $report_dir/route_congestion_repair.rpt
   } else {
-    global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+    global_route -end_incremental {*}$grt_options -congestion_iterations $grt_congestion_iterations \
+      -congestion_report_file $report_dir/route_congestion_repair.rpt
   }
   set_case_analysis 0 [get_ports $scan_enable_port]
   estimate_parasitics -global_routing

@@ -221,6 +221,11 @@ set eco_slew_margin 10
 set eco_far_load_share 0.9
 set eco_far_load_buffer BUFx4_ASAP7_75t_L
 set eco_hold_margin 5
+# Delay buffers for the endpoints that the hold repair leaves, rounds of them, and the setup slack (ps) that an endpoint
+# keeps at the slow corner for one
+set eco_hold_chain_buffer BUFx2_ASAP7_75t_L
+set eco_hold_chain_rounds 12
+set eco_hold_chain_setup_room 100
 set eco_route_attempts 4
 # Take the wires off every signal net after the ECO's repair and route the whole design again
 set eco_reroute 0

@@ -182,7 +182,10 @@ set max_supply_layer M9
 # 100 ps (top-route-3), and had not ended after 90 minutes; the ECO now starts from the incremental global route's
 # timing, with a smaller repair.
 set eco_reroute 0
-set eco_second_pass 1
+# The ECO's detailed route routes every net again even when its global route changed few (top-route-7: 1,284 nets to
+# the global router, 20,555 markers after the detailed router's first pass, each pass about 30 minutes at 10
+# threads), so the top's second pass only reports the timing of the first.
+set eco_second_pass 0
 
 # Bumps and drop analysis
 # VDD and VSS bumps each lie on a 50 um array, VSS offset by half a pitch in x and y, fed over their 16 um pads.
@@ -200,11 +203,11 @@ set slice_power_mw 10.0
 # Clock tree: the counter SRAMs join the register tree
 set ram_master fakeregfile_32x46
 set ram_clock_pins {rclk wclk}
-# The tree step, and the ECO after it, give each SRAM clock pin a buffer of its own, beside the pin; the ECO gives each
-# slice clock pin one too
-set eco_pre_scripts {eco_macro_clocks.tcl}
+# The tree step gives each SRAM clock pin a buffer of its own, beside the pin. The ECO no longer gives each slice clock
+# pin one: fed from the input of the slice trunk's last buffer, those buffers took one stage off the slices' clock, and
+# the ECO of top-route-6 then read -57.0 ps of hold on lane 7's receive registers from slice 7, where the route read
+# -3.6 ps without them.
 set ram_clock_buffer BUFx8_ASAP7_75t_L
-set slice_pin_buffer BUFx12_ASAP7_75t_L
 set cts_pre_scripts {cts_detach_rams.tcl cts_trunks.tcl}
 set cts_post_scripts {cts_trunk_balance.tcl cts_leaf_balance.tcl cts_slice_clocks.tcl cts_attach_rams.tcl cts_ram_clocks.tcl
   cts_port_registers.tcl}

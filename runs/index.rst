@@ -175,6 +175,16 @@ of the runs that decided something follow the table.
      - 0
      - 0 router markers after the detailed route; ECO unfinished
      - 7,954.1 um2 of cells, 50,646 instances (routed)
+   * - top-route-7
+     - vbw_top
+     - sign-off of top-route-6's route without an ECO; an ECO with the
+       level's congestion options in its incremental route
+     - -47.95 (sign-off, SS); -317.22 (after the ECO, extracted)
+     - -1,266 in func at SS (sign-off, 112 endpoints)
+     - -25.3 (sign-off, FF); -5.81 (after the ECO)
+     - 0 (route); congestion left by the ECO's incremental route
+     - 0 router markers on the signed-off route; 951 after the ECO
+     - 7,954.1 um2 of cells, 70.10% with the macros (sign-off)
    * - top-place-trial
      - vbw_top
      - placement on a stand-in slice view
@@ -205,4 +215,5 @@ of the runs that decided something follow the table.
    slice-route-4
    top-route-5
    top-route-6
+   top-route-7
    bench-mutants-1

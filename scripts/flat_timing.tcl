@@ -218,19 +218,30 @@ foreach {check side} {setup max hold min} {
 }
 
 # Worst paths across the slice boundary
-set ::into_pins [get_pins -of_objects $slices -filter "direction==input"]
-set ::out_pins [get_pins -of_objects $slices -filter "direction==output"]
-foreach {check side} {setup max hold min} {
-  foreach {direction words} {into "into a slice" out "out of a slice"} {
-    line ""
-    line "Worst $check paths $words"
-    line [captured "report_checks -path_delay $side -through \$::${direction}_pins -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack -format summary"]
-  }
+# FLAT_BOUNDARY=0 leaves these reports out and says so: on the routed top, report_checks -through every slice
+# boundary pin had not ended after 45 minutes in one session (top-route-7). The worst slack above covers these paths.
+set boundary 1
+if {[info exists ::env(FLAT_BOUNDARY)] && $::env(FLAT_BOUNDARY) ne ""} {
+  set boundary $::env(FLAT_BOUNDARY)
 }
-foreach {check side} {setup max hold min} {
+if {$boundary} {
+  set ::into_pins [get_pins -of_objects $slices -filter "direction==input"]
+  set ::out_pins [get_pins -of_objects $slices -filter "direction==output"]
+  foreach {check side} {setup max hold min} {
+    foreach {direction words} {into "into a slice" out "out of a slice"} {
+      line ""
+      line "Worst $check paths $words"
+      line [captured "report_checks -path_delay $side -through \$::${direction}_pins -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack -format summary"]
+    }
+  }
+  foreach {check side} {setup max hold min} {
+    line ""
+    line "Worst $check path across the slice boundary"
+    line [captured "report_checks -path_delay $side -through \[concat \$::into_pins \$::out_pins\] -sort_by_slack -format full_clock_expanded -fields {slew cap input_pin} -digits 1"]
+  }
+} else {
   line ""
-  line "Worst $check path across the slice boundary"
-  line [captured "report_checks -path_delay $side -through \[concat \$::into_pins \$::out_pins\] -sort_by_slack -format full_clock_expanded -fields {slew cap input_pin} -digits 1"]
+  line "Paths across the slice boundary: not reported (FLAT_BOUNDARY=0)"
 }
 
 # Worst slack between each pair of clocks

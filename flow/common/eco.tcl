@@ -206,8 +206,24 @@ foreach line [split $slew_report "\n"] {
 }
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set far_load_count 0
+set far_load_spread 0
 dict for {net_name pins} $far_loads {
   if {[llength $pins] < 2} {
+    continue
+  }
+  # Loads spread wider than eco_far_load_span are no cluster, and stay with repair_design: on the top of top-route-7
+  # the 320 slice_data bits, each broadcast to six slices in both rows, got their buffers at one point in the spine,
+  # and the detailed route left 951 markers there
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    lappend xs $pin_x
+    lappend ys $pin_y
+  }
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  if {$span > $eco_far_load_span * $dbu} {
+    incr far_load_spread
     continue
   }
   set x 0.0
@@ -228,6 +244,7 @@ dict for {net_name pins} $far_loads {
     -buffer_name far_load_buffer_$index -net_name far_load_net_$index
   puts "ECO: buffered [llength $pins] far loads of $net_name at $location"
 }
+puts "ECO: $far_load_count far-load buffers; $far_load_spread nets' far loads spread over $eco_far_load_span um, left as they are"
 if {$setup_needed} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }

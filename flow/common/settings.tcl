@@ -220,6 +220,8 @@ set eco_setup_margin 25
 set eco_slew_margin 10
 set eco_far_load_share 0.9
 set eco_far_load_buffer BUFx4_ASAP7_75t_L
+# The widest spread of such loads (um) that gets one buffer at their centre
+set eco_far_load_span 40.0
 set eco_hold_margin 5
 # Delay buffers for the endpoints that the hold repair leaves, rounds of them, and the setup slack (ps) that an endpoint
 # keeps at the slow corner for one

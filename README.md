@@ -12,17 +12,16 @@ memory BIST and the test clocking.
 
 The design is **not signed off**. The slice gives SIGNOFF PASS in the whole
 sign-off run (run slice-route-4: +5.16 ps setup, +4.65 ps hold). The top's
-last whole sign-off run fails (run top-route-4): on timing (-91.2 ps setup,
--96.2 ps hold), clock skew and slew, and on 976 tie cells that a step of
-that run's ECO left unlegalized, which also failed placement, grid, routing,
-DRC and LVS. That step is out of the flow, and the rebuilt top places a tie
-cell beside each load. The rebuilt top now routes only the changed nets
-after each repair; it reached a detailed route with 0 markers (run
-top-route-6: -47.95 ps setup, -61.11 ps hold on its extraction before the
-ECO), and its ECO's incremental route had not ended when that run was
-recorded, so it has not been signed off. The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*): a change to it needs a reason from a report, a review finding or a failing test.
+last whole sign-off run (run top-route-7) fails on timing alone: it ran on
+the routed top of run top-route-6 (0 router markers), finished without its
+ECO, and read -47.95 ps setup, -25.3 ps hold, port registers up to 71.7 ps
+from the mean clock arrival against 47 ps, and 152 pins over the slew limit
+at SS; placement, grid, macros, routing, parasitics, IR, LVS, crossings and
+the function and logic checks pass there. The ECO of that run did not help:
+its far-load buffers of 320 broadcast bits stood at one point in the spine,
+and its route read -317 ps; the step has been changed and not yet run. The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*): a change to it needs a reason from a report, a review finding or a failing test.
 
-![vbw_top routed (run top-route-4), M4 to M6: the eight slices in two rows facing the spine, the input column on the west, the binning column and the counter SRAMs on the east](doc/images/vbw_top_routed.png)
+![vbw_top routed (run top-route-6, signed off in top-route-7), M4 to M6: the eight slices in two rows facing the spine, the input column on the west, the binning column and the counter SRAMs on the east](doc/images/vbw_top_routed.png)
 
 ## Targets and results
 
@@ -40,13 +39,13 @@ recorded, so it has not been signed off. The RTL is frozen at commit d972335 (se
 | Slice utilization | 54% | open: 59.28% routed (run slice-route-4; clock tree, hold and port buffers) | `make layout_figures LEVEL=vbw_slice` |
 | Slice outline | 1.4:1 | 81.27 x 113.94 um | `make floorplan LEVEL=vbw_slice` |
 | Slice final cell area | follows from the outline and the utilization | 5,164.9 um2 in 30,743 instances (taps, fill and decap apart) on a core of 78.52 x 110.97 um, 8,712.9 um2 (run slice-route-4) | `make layout_figures LEVEL=vbw_slice` |
-| SLVT share | at most 28% per level | slice 0.46% (run slice-route-4), top 1.59% (run top-route-4), routed | `make slvt_share LEVEL=...` |
-| Scan chains | every chain shifts and captures | slice 4 x 1,878 (slice-route-4) and top 16 chains (top-route-4) pass shift, capture per phase and shift on the routed netlists | `make scan_sim` |
-| Top setup at 943 ps, SS, extracted | WNS at least 0 | open: -91.2 ps, hold -96.2 ps (-46.8 ps in func), after the ECO (run top-route-4); -47.95 ps and -61.11 ps on the extraction of top-route-6's detailed route, before its ECO | `make signoff_top` |
-| Top clocks | port registers within 47 ps of the mean, clock slew 60 ps | open: 102.5 ps and 74.3 ps, 69 pins (run top-route-4); the global route detours the clock trunks along the spine (top-route-6) | `make signoff_top` |
-| Top routing | no overflow, no violation | open: fails in the sign-off on 976 unrouted tie-cell nets and 80 nets on M8 (run top-route-4); 0 global-route overflow and 0 router markers after the detailed route of top-route-6, not signed off | `make route LEVEL=vbw_top`, `make signoff_top` |
+| SLVT share | at most 28% per level | slice 0.46% (run slice-route-4), top 1.07% (run top-route-6), routed | `make slvt_share LEVEL=...` |
+| Scan chains | every chain shifts and captures | slice 4 x 1,878 (slice-route-4) and top 16 chains (top-route-7, on the netlist of top-route-6's route) pass shift, capture per phase and shift on the routed netlists | `make scan_sim` |
+| Top setup at 943 ps, SS, extracted | WNS at least 0 | open: -47.95 ps, hold -25.3 ps at FF, in sign-off on top-route-6's route without an ECO (run top-route-7) | `make signoff_top` |
+| Top clocks | port registers within 47 ps of the mean, clock slew 60 ps | open: port registers up to 71.7 ps from the mean at SS; clock slew passes at 55.2 ps (run top-route-7); the global route detours the clock trunks along the spine (top-route-6) | `make signoff_top` |
+| Top routing | no overflow, no violation | 0 global-route overflow and 0 router markers (run top-route-6); routing and LVS pass in sign-off (run top-route-7) | `make route LEVEL=vbw_top`, `make signoff_top` |
 | Top cells of its own | about 15,000 (specification), at most 45,000 at synthesis | 39,424 after synthesis, of which 976 tie cells, one for each load (run top-route-5) | `make synth LEVEL=vbw_top` |
-| Static IR, functional, top | 2.0% at measured peak | not judged: the current of 976 unconnected tie cells cannot be counted (run top-route-4); passed in top-route-3 | `make signoff_top` |
+| Static IR, functional, top | 2.0% at measured peak | 1.71% (12.0 mV) at 104.1 mW (run top-route-7) | `make signoff_top` |
 | Static IR, staggered shift, top | 2.5% | 0.81% VDD, 0.75% VSS on the placed top, an estimate without a clock tree | `make shift_ir LEVEL=vbw_top` |
 | Mutants caught | 26 of 30 and 14 of 20 | pass at both levels | `make test` |
 | Coverage, lines and branches | 90% | pass at both levels | `make test` |
@@ -86,7 +85,7 @@ a fault and expects it to fail.
 | `make slvt_share LEVEL=...` | The SLVT share of a level's final database | `make slvt_share_fails` |
 | `make layout_figures LEVEL=...` | Utilization, cell area, clock insertion delay and skew at SS and FF | `make layout_figures_fails` |
 | `make shift_ir LEVEL=...` | Static IR in staggered shift at 200 MHz from the scan simulation's activity | `make shift_ir_fails` |
-| `make flat_timing` | Flat timing of the top with every slice copy's parasitics, every mode, SS and FF | `make flat_timing_fails` |
+| `make flat_timing` | Flat timing of the top with every slice copy's parasitics, every mode, SS and FF; `FLAT_BOUNDARY=0` leaves out the reports of paths across the slice boundary, which did not end in 45 minutes on the routed top | `make flat_timing_fails` |
 | `make check_floorplan` | The placed design against the floorplan and scan targets | `make check_floorplan_fails` |
 
 ## Documents

@@ -964,7 +964,16 @@ The ECO times the nets that it makes or changes by their placement
 (``est::set_parasitics_src placement``), while the others keep their
 extracted wires: with no estimate source it timed new nets by wire-load
 models (EST-0027), and on the top of top-route-6 it inserted 564 hold
-buffers while its worst endpoint stayed where it was. The endpoints that the
+buffers while its worst endpoint stayed where it was. Its slew repair runs with
+the test ports' case analysis lifted, since sign-off times slew in every
+mode and the input buffer of ``test_mode`` drove the clock muxes' selects
+with 2.10 ns of slew at SS on the routed top (top-route-7); that change has
+not yet run. Nets whose far loads still come within a tenth of the slew
+limit get a buffer at the centre of those loads' pins, when the loads lie
+within 40 um of each other (``eco_far_load_span``): the top's 320
+``slice_data`` bits reach six slices each, their buffers stood at one point
+in the spine, and that ECO's route left 951 markers there and read
+-317.2 ps (top-route-7). The endpoints that the
 hold repair leaves short (RSZ-0064) get delay buffers on their own data pin,
 one a round, while their setup slack at the slow corner keeps 100 ps
 (``eco_hold_chains``, ``eco_hold_chain_buffer``). The ECO's incremental

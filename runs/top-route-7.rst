@@ -47,6 +47,16 @@ goals               error: ``bench_stamp_rate_pct`` needs the bench, which
                     this run left out
 ==================  =====================================================
 
+The whole sign-off then ran on the same folder, with the configuration's
+related phase clocks restored (``signoff run signoff/vbw_top.toml -D
+top_build=FOLDER --record -j 12``, 3,728 s to its DRC): SIGNOFF FAIL with 25
+checks passed, among them bench, coverage, mutants, crossings, goals and
+drc (the deck on 245 of the die's 1,225 windows; 271,567 markers in 18
+rules that stock blocks also break are not judged). Open: slack, clocks and
+electrical, with the figures above. The pending rows of top-route-4's tie
+cells (placement, grid, macros, routing, parasitics, ir, lvs and drc) match
+no failure any more and are removed. Its figures are in runs/signoff.csv.
+
 Figures of that run: 50,646 placed cells, 7,954.1 um2 of cell area,
 70.10% utilization with the macros, 696,159 um of wire, 104.1 mW (89.6 mW of
 it the slices and SRAMs), static drop 1.71% (12.0 mV), clock skew

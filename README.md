@@ -16,8 +16,8 @@ last whole sign-off run (run top-route-7) fails on timing alone: it ran on
 the routed top of run top-route-6 (0 router markers), finished without its
 ECO, and read -47.95 ps setup, -25.3 ps hold, port registers up to 71.7 ps
 from the mean clock arrival against 47 ps, and 152 pins over the slew limit
-at SS; placement, grid, macros, routing, parasitics, IR, LVS, crossings and
-the function and logic checks pass there. The ECO of that run did not help:
+at SS; its 25 other checks pass, DRC (on the deck's sample of windows) and
+LVS among them. The ECO of that run did not help:
 its far-load buffers of 320 broadcast bits stood at one point in the spine,
 and its route read -317 ps; the step has been changed and not yet run. The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*): a change to it needs a reason from a report, a review finding or a failing test.
 
@@ -43,7 +43,7 @@ and its route read -317 ps; the step has been changed and not yet run. The RTL i
 | Scan chains | every chain shifts and captures | slice 4 x 1,878 (slice-route-4) and top 16 chains (top-route-7, on the netlist of top-route-6's route) pass shift, capture per phase and shift on the routed netlists | `make scan_sim` |
 | Top setup at 943 ps, SS, extracted | WNS at least 0 | open: -47.95 ps, hold -25.3 ps at FF, in sign-off on top-route-6's route without an ECO (run top-route-7) | `make signoff_top` |
 | Top clocks | port registers within 47 ps of the mean, clock slew 60 ps | open: port registers up to 71.7 ps from the mean at SS; clock slew passes at 55.2 ps (run top-route-7); the global route detours the clock trunks along the spine (top-route-6) | `make signoff_top` |
-| Top routing | no overflow, no violation | 0 global-route overflow and 0 router markers (run top-route-6); routing and LVS pass in sign-off (run top-route-7) | `make route LEVEL=vbw_top`, `make signoff_top` |
+| Top routing | no overflow, no violation | 0 global-route overflow and 0 router markers (run top-route-6); routing, DRC and LVS pass in sign-off (run top-route-7) | `make route LEVEL=vbw_top`, `make signoff_top` |
 | Top cells of its own | about 15,000 (specification), at most 45,000 at synthesis | 39,424 after synthesis, of which 976 tie cells, one for each load (run top-route-5) | `make synth LEVEL=vbw_top` |
 | Static IR, functional, top | 2.0% at measured peak | 1.71% (12.0 mV) at 104.1 mW (run top-route-7) | `make signoff_top` |
 | Static IR, staggered shift, top | 2.5% | 0.81% VDD, 0.75% VSS on the placed top, an estimate without a clock tree | `make shift_ir LEVEL=vbw_top` |

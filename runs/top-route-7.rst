@@ -95,9 +95,15 @@ of its first session and was stopped; ``FLAT_BOUNDARY=0`` now leaves those
 reports out and says so in each session's report.
 
 The gate-level shift simulation with a VCD, which the top's shift IR reads,
-stopped when Verilator's build reached its time-out (code 124) after 30
-minutes, while the sign-off and the flat timing held the machine's cores;
-the top's shift IR was therefore not run.
+first stopped when Verilator's build reached its time-out (code 124) after
+30 minutes, while the sign-off and the flat timing held the machine's
+cores. Run again with the cores free (``make scan_shift_vcd_top`` on this
+netlist, built in 228 s, SCAN_SIM PASS), it fed the top's shift IR (``make
+shift_ir LEVEL=vbw_top SHIFT_ODB_vbw_top=FOLDER/6_final.odb``, 615 s):
+111.3 mW in shift (92.6 mW in the slices), worst drop 0.917% on VDD and
+0.663% on VSS against 2.5%, SHIFT_IR PASS; 100.0% of the cell pins had
+activity from the VCD. The slice's own run in the same target read 0.422%
+and 0.391% against 0.5%.
 
 ECO on the route
 ----------------

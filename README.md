@@ -46,7 +46,7 @@ and its route read -317 ps; the step has been changed and not yet run. The RTL i
 | Top routing | no overflow, no violation | 0 global-route overflow and 0 router markers (run top-route-6); routing, DRC and LVS pass in sign-off (run top-route-7) | `make route LEVEL=vbw_top`, `make signoff_top` |
 | Top cells of its own | about 15,000 (specification), at most 45,000 at synthesis | 39,424 after synthesis, of which 976 tie cells, one for each load (run top-route-5) | `make synth LEVEL=vbw_top` |
 | Static IR, functional, top | 2.0% at measured peak | 1.71% (12.0 mV) at 104.1 mW (run top-route-7) | `make signoff_top` |
-| Static IR, staggered shift, top | 2.5% | 0.81% VDD, 0.75% VSS on the placed top, an estimate without a clock tree | `make shift_ir LEVEL=vbw_top` |
+| Static IR, staggered shift, top | 2.5% | 0.917% VDD, 0.663% VSS at 111.3 mW in shift (routed top of top-route-6, gate-level shift activity; run top-route-7) | `make shift_ir LEVEL=vbw_top` |
 | Mutants caught | 26 of 30 and 14 of 20 | pass at both levels | `make test` |
 | Coverage, lines and branches | 90% | pass at both levels | `make test` |
 

@@ -1,8 +1,8 @@
 # Tests and continuous integration
 # Tests of both levels: design, bench and mutants by the sign-off command
-.PHONY: ci test test-binning signoff_function early
+.PHONY: ci test test-binning test-bist test-bist-fails bist_unit_run signoff_function early
 
-test: signoff_function test-binning
+test: signoff_function test-binning test-bist test-bist-fails
 
 signoff_function:
 	@mkdir -p build
@@ -30,3 +30,38 @@ early:
 
 # The README's test command
 ci: test ci_flow early
+
+# BIST unit test: the March C- sequence's addresses and words, its length and its result, with stuck SRAM bits
+BIST_RTL := rtl/vbw_pkg.sv rtl/vbw_sync.sv rtl/vbw_counter_ram.sv rtl/vbw_top_bist.sv model/fakeregfile_32x46.sv
+BIST_UNIT_DIR := build/unit_bist
+
+test-bist:
+	@$(MAKE) --no-print-directory bist_unit_run BIST_UNIT_SOURCES="$(BIST_RTL)" BIST_UNIT_OUT=$(BIST_UNIT_DIR)/pass
+	@grep -q "^PASS" $(BIST_UNIT_DIR)/pass/run.log
+
+# The same test on a copy of the BIST whose even write data bits are inverted, the survivor of the top bench's
+# mutant draw (the comparison inverts with them, so fault-free SRAMs still pass), which it must fail
+test-bist-fails:
+	@mkdir -p $(BIST_UNIT_DIR)/fault
+	@sed -e 's/bist_write_data\[j\] <= j % 2 == 0 ? even_next : odd_next;/bist_write_data[j] <= j % 2 == 0 ? !even_next : odd_next;/' \
+	  rtl/vbw_top_bist.sv > $(BIST_UNIT_DIR)/fault/vbw_top_bist.sv
+	@if cmp -s rtl/vbw_top_bist.sv $(BIST_UNIT_DIR)/fault/vbw_top_bist.sv; then \
+	  echo "[test-bist-fails] FAILED, the fault was not planted"; exit 1; fi
+	@$(MAKE) --no-print-directory bist_unit_run BIST_UNIT_OUT=$(BIST_UNIT_DIR)/fault \
+	  BIST_UNIT_SOURCES="$(filter-out rtl/vbw_top_bist.sv,$(BIST_RTL)) $(BIST_UNIT_DIR)/fault/vbw_top_bist.sv"
+	@if grep -q "^PASS" $(BIST_UNIT_DIR)/fault/run.log; then \
+	  echo "[test-bist-fails] FAILED, the inverted even bits passed"; exit 1; fi
+	@grep -q "^FAIL" $(BIST_UNIT_DIR)/fault/run.log \
+	  || { echo "[test-bist-fails] FAILED, no FAIL verdict"; exit 1; }
+	@echo "[test-bist-fails] PASS: the inverted even write data bits fail the BIST unit test"
+
+bist_unit_run:
+	@mkdir -p $(BIST_UNIT_OUT)
+	@echo "[test-bist] building in $(BIST_UNIT_OUT)"
+	@verilator --binary --timing --assert --timescale 1ns/1ps -Wno-lint -Wno-style --build-jobs 4 \
+	  --top-module tb_bist -Mdir $(BIST_UNIT_OUT)/obj -o tb_bist \
+	  $(BIST_UNIT_SOURCES) tests/bist/vbw_bist_tb.sv > $(BIST_UNIT_OUT)/build.log 2>&1 \
+	  || { tail -30 $(BIST_UNIT_OUT)/build.log; exit 1; }
+	@echo "[test-bist] running"
+	@$(BIST_UNIT_OUT)/obj/tb_bist > $(BIST_UNIT_OUT)/run.log 2>&1; status=$$?; cat $(BIST_UNIT_OUT)/run.log; \
+	  grep -q "^PASS\|^FAIL" $(BIST_UNIT_OUT)/run.log || { echo "[test-bist] no verdict (status $$status)"; exit 1; }

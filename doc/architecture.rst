@@ -1053,6 +1053,12 @@ check with ``_fails`` added.
    * - ``bist_netlist``
      - BIST run of the bench on the netlists of both levels
      - A stuck bit in the SRAM of bank 5
+   * - ``test-bist``
+     - BIST unit test: every March C- write's address and word and every
+       read's address against the interface specification, the length, and
+       ``bist_fail`` with a stuck SRAM bit at each value
+     - The even write data bits inverted (``test-bist-fails``), which the
+       top bench's mutant draw lets survive
 
 ``make signoff`` builds both levels to GDS, with the slice's views, runs the
 sign-off command on each level and then every check above but

@@ -195,6 +195,33 @@ if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
+# Name the registers that the port budgets count from, with the mean clock arrival over the top's registers and over
+# the slices' registers apart. The top's sign-off reads each slice as a block, so its mean covers the top's registers
+# alone; here the slices' registers count too, which moves the reference and every port budget with it (top-route-8).
+if {$clocks eq "propagated"} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock_name reference
+    lassign [::clock_arrival::measure $clock_name] name pins means
+    set sums {top 0.0 slices 0.0}
+    set counts {top 0 slices 0}
+    dict for {pin corner_times} $pins {
+      set side top
+      foreach slice_name $slice_names {
+        if {[string first "$slice_name/" [sta::get_full_name $pin]] == 0} {
+          set side slices
+          break
+        }
+      }
+      dict set sums $side [expr {[dict get $sums $side] + [lindex [dict values $corner_times] 0]}]
+      dict incr counts $side
+    }
+    line [format "port budgets of %s count from %s; mean clock arrival %.1f ps over %d registers, %.1f ps over the top's %d, %.1f ps over the slices' %d" \
+      $clock_name $reference [expr {[lindex [dict values $means] 0] * 1e12}] [dict size $pins] \
+      [expr {[dict get $counts top] ? [dict get $sums top] / [dict get $counts top] * 1e12 : 0}] [dict get $counts top] \
+      [expr {[dict get $counts slices] ? [dict get $sums slices] / [dict get $counts slices] * 1e12 : 0}] [dict get $counts slices]]
+  }
+}
+
 # Worst slack and total negative slack
 set figures {}
 foreach {check side} {setup max hold min} {

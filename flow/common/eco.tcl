@@ -46,13 +46,10 @@ if {$marker_count && ![llength $marker_nets]} {
 }
 puts "ECO: $marker_count markers left by the input's detailed route, on [llength $marker_nets] nets"
 
-# Run the level's steps ahead of the repair, such as netlist changes that the ECO's route then takes up
-# Their new cells count as new below: they are legalized, and not locked where the step put them.
+# The cells that the input has; those that the level's steps and the repairs add count as new below: they are
+# legalized, and not locked where their step put them
 set eco_pre_changes 0
 set known [known_cells]
-foreach script $eco_pre_scripts {
-  source $level_dir/$script
-}
 
 # Time the routed wires at both corners from the extraction of the routed database
 # The shift enable stays free, so that chain hold is judged with the functional paths.
@@ -91,7 +88,7 @@ if {$eco_output eq "5_eco_2" && !$eco_second_pass} {
   write_db $build_dir/$eco_output.odb
   exit
 }
-if {!$setup_needed && !$hold_needed && !$slew_violations && !$eco_pre_changes && !$marker_count} {
+if {!$setup_needed && !$hold_needed && !$slew_violations && ![llength $eco_pre_scripts] && !$marker_count} {
   puts "ECO: nothing to repair"
   close [open $report_dir/${eco_output}_drc.rpt w]
   set_case_analysis 0 [get_ports $scan_enable_port]
@@ -176,6 +173,12 @@ if {$grt_critical_nets > 0} {
 }
 if {!$eco_reroute} {
   global_route -start_incremental {*}$grt_options -congestion_iterations $grt_congestion_iterations
+}
+# Run the level's steps ahead of the repair, on the extracted wires, once the incremental route has started, so that
+# it takes up the nets that they change. A step counts its changes in eco_pre_changes, and takes the wires off the
+# nets whose pins it changes on cells that it keeps.
+foreach script $eco_pre_scripts {
+  source $level_dir/$script
 }
 # The test ports' nets are repaired for slew too, which the mode's case analysis hides: on the routed top of
 # top-route-7 the input buffer of test_mode drove the four clock muxes' selects and the west column's gates with

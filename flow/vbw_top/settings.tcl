@@ -186,6 +186,17 @@ set eco_reroute 0
 # the global router, 20,555 markers after the detailed router's first pass, each pass about 30 minutes at 10
 # threads), so the top's second pass only reports the timing of the first.
 set eco_second_pass 0
+# Port register branches on the extracted wires, ahead of the repair: the trunk balance levelled the branches at the
+# slow corner on estimated wires, and on the routed top of top-route-6 the west taps' port registers lay up to 56.2 ps
+# early at FF and group 2's east trunk up to 71.7 ps late at SS against a window of 47.15 ps (sign-off, top-route-7).
+# A dry run on that route chose two more trunk buffers ahead of each west tap and of group 3's east trunk, and one
+# fewer on the east trunks of groups 1 and 2, which brought the port registers within -35.2 to +32.4 ps of the mean at
+# SS and -22.7 to +18.4 ps at FF by estimate (top-route-8).
+set eco_pre_scripts {eco_port_branches.tcl}
+# The most trunk buffers that a branch gains or loses, and the gain in ps on its worst port register that a shift
+# must bring
+set eco_port_branch_steps 3
+set eco_port_branch_gain 3
 
 # Bumps and drop analysis
 # VDD and VSS bumps each lie on a 50 um array, VSS offset by half a pitch in x and y, fed over their 16 um pads.

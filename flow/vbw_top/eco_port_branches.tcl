@@ -225,10 +225,10 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 set mean_shift [port_branch_mean_shift $shift]
 dict for {branch pins} $port_pins {
-  set before [port_branch_worst $branch 0 [port_branch_mean_shift {}]]
-  set after [port_branch_worst $branch [dict get $shift $branch] $mean_shift]
+  set worst_before [port_branch_worst $branch 0 [port_branch_mean_shift {}]]
+  set worst_after [port_branch_worst $branch [dict get $shift $branch] $mean_shift]
   puts [format "ECO: port branch %s: %d port registers of %d, worst %.1f ps from the mean, %+d buffers, %.1f ps expected" \
-    $branch [dict size $pins] [dict get $branch_count $branch] [to_ps $before] [dict get $shift $branch] [to_ps $after]]
+    $branch [dict size $pins] [dict get $branch_count $branch] [to_ps $worst_before] [dict get $shift $branch] [to_ps $worst_after]]
 }
 foreach corner $corner_list {
   puts [format "ECO: port branches: mean %.1f ps at %s, one buffer %.1f ps" [to_ps [dict get $means $corner]] $corner [to_ps [dict get $step $corner]]]

@@ -40,5 +40,7 @@ own_slice:
 own_top:
 	$(MAKE) -k slvt_share layout_figures shift_ir LEVEL=vbw_top BUILD_DIR=build/vbw_top
 
+# The reports of paths across the slice boundary are left out (FLAT_BOUNDARY=0): on the routed top they had not ended
+# after 45 minutes in one session (top-route-7), and each session's worst slack covers those paths
 own_flat:
-	$(MAKE) flat_timing
+	$(MAKE) flat_timing FLAT_BOUNDARY=0

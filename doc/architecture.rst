@@ -967,8 +967,8 @@ models (EST-0027), and on the top of top-route-6 it inserted 564 hold
 buffers while its worst endpoint stayed where it was. Its slew repair runs with
 the test ports' case analysis lifted, since sign-off times slew in every
 mode and the input buffer of ``test_mode`` drove the clock muxes' selects
-with 2.10 ns of slew at SS on the routed top (top-route-7); that change has
-not yet run. Nets whose far loads still come within a tenth of the slew
+with 2.10 ns of slew at SS on the routed top (top-route-7); after that
+change its sign-off found none there (top-route-8). Nets whose far loads still come within a tenth of the slew
 limit get a buffer at the centre of those loads' pins, when the loads lie
 within 40 um of each other (``eco_far_load_span``): the top's 320
 ``slice_data`` bits reach six slices each, their buffers stood at one point
@@ -980,12 +980,27 @@ one a round, while their setup slack at the slow corner keeps 100 ps
 global route repeats the level's congestion options, as at global routing:
 without its congestion iterations the router ran its default of 50, and the
 top's ECO route of top-route-6 had not ended after 100 minutes. The ECO's
-steps ahead of the repair (``eco_pre_scripts``) are empty on both levels.
-The ECO's detailed route routes every net again, however few the global
-router changed (top-route-7: 1,284 nets to the global router, 20,555
-markers after the detailed router's first pass and about 30 minutes a pass
-at 10 threads), so the top's second pass only reports the timing of the
-first (``eco_second_pass`` 0).
+steps ahead of the repair (``eco_pre_scripts``) run on the extracted wires
+once the incremental route has started, so that it takes up the nets they
+change. The slice has none. The top's shifts the clock branches of its port
+registers (``eco_port_branches.tcl``): the trunk balance levels the west
+taps and the east trunks at the slow corner on estimated wires, and on the
+routed top the west taps' port registers lay up to 56.2 ps early at FF and
+group 2's east trunk up to 71.7 ps late at SS against a window of 47.15 ps
+(top-route-7). The step measures every register's arrival at both corners
+as the port budgets do and gives each branch the count of trunk buffers,
+one more ahead of its head or one fewer of its own delay chain, that keeps
+its port registers nearest the mean at both corners. On top-route-6's route
+it added two ahead of each west tap and of group 3's east trunk and took
+one off the east trunks of groups 1 and 2, and sign-off read the port
+registers within 42.6 ps of the mean (top-route-8).
+The ECO's detailed route keeps the input's wires and routes the nets that
+lost theirs, but each pass walks the whole die (top-route-8: 10,207 markers
+after a first pass of about 30 minutes, none after the tenth, 58 minutes at
+12 threads), so the top's second pass only reports the timing of the first
+(``eco_second_pass`` 0). That route left one M7 short between two nets that
+it did not count, which sign-off's routing and LVS checks report
+(top-route-8).
 The top's ECO gave each slice clock pin a buffer of its own there until
 top-route-6, fed from the input of the slice trunk's last buffer; that took
 one stage off the slices' clock, and the hold of lane 7's receive registers

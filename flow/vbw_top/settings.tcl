@@ -182,8 +182,8 @@ set max_supply_layer M9
 # 100 ps (top-route-3), and had not ended after 90 minutes; the ECO now starts from the incremental global route's
 # timing, with a smaller repair.
 set eco_reroute 0
-# The ECO's detailed route routes every net again even when its global route changed few (top-route-7: 1,284 nets to
-# the global router, 20,555 markers after the detailed router's first pass, each pass about 30 minutes at 10
+# The ECO's detailed route keeps the input's wires and routes the changed nets, but each pass still walks the whole
+# die (top-route-8: 10,207 markers after a first pass of about 30 minutes, 0 after the tenth, 58 minutes in all at 12
 # threads), so the top's second pass only reports the timing of the first.
 set eco_second_pass 0
 # Port register branches on the extracted wires, ahead of the repair: the trunk balance levelled the branches at the

@@ -185,6 +185,16 @@ of the runs that decided something follow the table.
      - 0 (route); congestion left by the ECO's incremental route
      - 0 router markers on the signed-off route; 951 after the ECO
      - 7,954.1 um2 of cells, 70.10% with the macros (sign-off)
+   * - top-route-8
+     - vbw_top
+     - ECO on top-route-6's route with the port register branches shifted
+       by trunk buffers; whole sign-off of its final database
+     - +19.27 (ECO's estimate), -52.39 (sign-off, SS)
+     - -1,373 in func at SS (sign-off, 70 endpoints)
+     - +5.03 (ECO's estimate), -16.2 (sign-off, capture at SS)
+     - 0 (route)
+     - 0 markers counted by the ECO's route; one M7 short in sign-off
+     - 8,025.3 um2 of cells, 69.87% with the macros (sign-off)
    * - top-place-trial
      - vbw_top
      - placement on a stand-in slice view
@@ -216,4 +226,5 @@ of the runs that decided something follow the table.
    top-route-5
    top-route-6
    top-route-7
+   top-route-8
    bench-mutants-1

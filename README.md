@@ -12,16 +12,14 @@ memory BIST and the test clocking.
 
 The design is **not signed off**. The slice gives SIGNOFF PASS in the whole
 sign-off run (run slice-route-4: +5.16 ps setup, +4.65 ps hold). The top's
-last whole sign-off run (run top-route-7) fails on timing alone: it ran on
-the routed top of run top-route-6 (0 router markers), finished without its
-ECO, and read -47.95 ps setup, -25.3 ps hold, port registers up to 71.7 ps
-from the mean clock arrival against 47 ps, and 152 pins over the slew limit
-at SS; its 25 other checks pass, DRC (on the deck's sample of windows) and
-LVS among them. The ECO of that run did not help:
-its far-load buffers of 320 broadcast bits stood at one point in the spine,
-and its route read -317 ps; the step has been changed and not yet run. The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*): a change to it needs a reason from a report, a review finding or a failing test.
+last whole sign-off run (run top-route-8, on the routed top after its ECO)
+fails: setup -52.39 ps and hold -16.2 ps (capture mode) at the `list_ready`
+ports, 42 pins over the slew limit at SS, and one M7 short between two nets
+that the ECO's detailed route left without counting it, which routing and
+LVS report; its 24 other checks pass, clocks (port registers within 42.6 ps
+of the mean), DRC (on the deck's sample of windows) and IR among them. The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*): a change to it needs a reason from a report, a review finding or a failing test.
 
-![vbw_top routed (run top-route-6, signed off in top-route-7), M4 to M6: the eight slices in two rows facing the spine, the input column on the west, the binning column and the counter SRAMs on the east](doc/images/vbw_top_routed.png)
+![vbw_top routed (run top-route-8, after its ECO), M4 to M6: the eight slices in two rows facing the spine, the input column on the west, the binning column and the counter SRAMs on the east](doc/images/vbw_top_routed.png)
 
 ## Targets and results
 
@@ -39,14 +37,15 @@ and its route read -317 ps; the step has been changed and not yet run. The RTL i
 | Slice utilization | 54% | open: 59.28% routed (run slice-route-4; clock tree, hold and port buffers) | `make layout_figures LEVEL=vbw_slice` |
 | Slice outline | 1.4:1 | 81.27 x 113.94 um | `make floorplan LEVEL=vbw_slice` |
 | Slice final cell area | follows from the outline and the utilization | 5,164.9 um2 in 30,743 instances (taps, fill and decap apart) on a core of 78.52 x 110.97 um, 8,712.9 um2 (run slice-route-4) | `make layout_figures LEVEL=vbw_slice` |
-| SLVT share | at most 28% per level | slice 0.46% (run slice-route-4), top 1.07% (run top-route-6), routed | `make slvt_share LEVEL=...` |
-| Scan chains | every chain shifts and captures | slice 4 x 1,878 (slice-route-4) and top 16 chains (top-route-7, on the netlist of top-route-6's route) pass shift, capture per phase and shift on the routed netlists | `make scan_sim` |
-| Top setup at 943 ps, SS, extracted | WNS at least 0 | open: -47.95 ps, hold -25.3 ps at FF, in sign-off on top-route-6's route without an ECO (run top-route-7) | `make signoff_top` |
-| Top clocks | port registers within 47 ps of the mean, clock slew 60 ps | open: port registers up to 71.7 ps from the mean at SS; clock slew passes at 55.2 ps (run top-route-7); the global route detours the clock trunks along the spine (top-route-6) | `make signoff_top` |
-| Top routing | no overflow, no violation | 0 global-route overflow and 0 router markers (run top-route-6); routing, DRC and LVS pass in sign-off (run top-route-7) | `make route LEVEL=vbw_top`, `make signoff_top` |
+| SLVT share | at most 28% per level | slice 0.46% (run slice-route-4), top 1.44% (run top-route-8), routed | `make slvt_share LEVEL=...` |
+| Scan chains | every chain shifts and captures | slice 4 x 1,878 (slice-route-4) and top 16 chains (top-route-8) pass shift, capture per phase and shift on the routed netlists | `make scan_sim` |
+| Top setup at 943 ps, SS, extracted | WNS at least 0 | open: -52.39 ps at SS, hold -16.2 ps in capture and -5.9 ps in func at FF, in sign-off after the ECO (run top-route-8) | `make signoff_top` |
+| Top clocks | port registers within 47 ps of the mean, clock slew 60 ps | port registers within 42.6 ps of the mean at SS, 34.5 ps at TT and 33.5 ps at FF; clock slew 55.3 ps (run top-route-8) | `make signoff_top` |
+| Top routing | no overflow, no violation | 0 global-route overflow (run top-route-6); open: one M7 short after the ECO, which its detailed route did not count, so routing and LVS fail in sign-off; DRC passes (run top-route-8) | `make route LEVEL=vbw_top`, `make signoff_top` |
 | Top cells of its own | about 15,000 (specification), at most 45,000 at synthesis | 39,424 after synthesis, of which 976 tie cells, one for each load (run top-route-5) | `make synth LEVEL=vbw_top` |
-| Static IR, functional, top | 2.0% at measured peak | 1.71% (12.0 mV) at 104.1 mW (run top-route-7) | `make signoff_top` |
-| Static IR, staggered shift, top | 2.5% | 0.917% VDD, 0.663% VSS at 111.3 mW in shift (routed top of top-route-6, gate-level shift activity; run top-route-7) | `make shift_ir LEVEL=vbw_top` |
+| Top final cell area | follows from the outline | 8,025.3 um2 in 51,309 instances (taps, fill, decap and macros apart), 69.87% of the core with the macros (run top-route-8) | `make layout_figures LEVEL=vbw_top` |
+| Static IR, functional, top | 2.0% at measured peak | 1.60% (11.2 mV) at 104.2 mW (run top-route-8) | `make signoff_top` |
+| Static IR, staggered shift, top | 2.5% | 0.917% VDD, 0.663% VSS at 111.5 mW in shift (routed top of top-route-8, gate-level shift activity) | `make shift_ir LEVEL=vbw_top` |
 | Mutants caught | 26 of 30 and 14 of 20 | pass at both levels | `make test` |
 | Coverage, lines and branches | 90% | pass at both levels | `make test` |
 

@@ -19,10 +19,10 @@ Two earlier starts of this ECO are not taken further:
   detailed route left 7,763 markers after the first pass and none after the
   ninth. Its wire length, 702,522 um after the first pass against 696,159 um
   on the input, shows that the detailed router kept the input's wires and
-  routed only the nets that had lost theirs: it runs its first three passes
-  incrementally when the database has routed nets. top-route-7's reading
-  that the ECO routes every net again is wrong; its 20,555 markers after
-  the first pass came from the 320 far-load buffers at one point.
+  routed only the nets that had lost theirs; the router's source runs its
+  first three passes incrementally when the database has routed nets.
+  top-route-7's reading that the ECO routes every net again is wrong; where
+  its 20,555 markers after the first pass lay was not read.
 - The second, with the branch step, was stopped after its repair: the
   step's report had overwritten the ECO's record of the placed cells (a
   variable named ``before``), so that all 63,126 cells counted as changed

@@ -88,14 +88,20 @@ eco: $(BUILD_DIR)/5_eco_2.odb
 $(BUILD_DIR)/5_route.spef: $(BUILD_DIR)/5_route.odb flow/common/extract.tcl $(SETTINGS) $(OPEN)
 	$(call stage,5_extract,env EXTRACT_STAGE=5_route $(OPENROAD) flow/common/extract.tcl)
 
-$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef flow/common/eco.tcl $(SETTINGS) $(OPEN) $(SDC)
+# Whole-die check of a routed database's wires, in a session of its own, whose markers the ECO routes again with the
+# router's own: the router's count at its end can miss a short
+$(BUILD_DIR)/reports/%_check.rpt: $(BUILD_DIR)/%.odb flow/common/check_route.tcl $(SETTINGS) $(OPEN)
+	$(call stage,$*_check,env CHECK_STAGE=$* $(OPENROAD) flow/common/check_route.tcl)
+
+ECO_INPUTS := flow/common/eco.tcl flow/common/check_route.tcl $(SETTINGS) $(OPEN) $(LEVEL_SCRIPTS) $(SDC)
+$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(BUILD_DIR)/reports/5_route_check.rpt $(ECO_INPUTS)
 	$(call stage,5_eco,env CORNERS="slow fast" ECO_INPUT=5_route ECO_OUTPUT=5_eco $(OPENROAD) flow/common/eco.tcl)
 
 # A second pass on the extraction of the first, since the first times its own new wires only by estimate
 $(BUILD_DIR)/5_eco.spef: $(BUILD_DIR)/5_eco.odb flow/common/extract.tcl $(SETTINGS) $(OPEN)
 	$(call stage,5_eco_extract,env EXTRACT_STAGE=5_eco $(OPENROAD) flow/common/extract.tcl)
 
-$(BUILD_DIR)/5_eco_2.odb: $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef flow/common/eco.tcl $(SETTINGS) $(OPEN) $(SDC)
+$(BUILD_DIR)/5_eco_2.odb: $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef $(BUILD_DIR)/reports/5_eco_check.rpt $(ECO_INPUTS)
 	$(call stage,5_eco_2,env CORNERS="slow fast" ECO_INPUT=5_eco ECO_OUTPUT=5_eco_2 $(OPENROAD) flow/common/eco.tcl)
 
 # Final database, netlist and parasitics

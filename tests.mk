@@ -1,8 +1,8 @@
 # Tests and continuous integration
 # Tests of both levels: design, bench and mutants by the sign-off command
-.PHONY: ci test test-binning test-bist test-bist-fails bist_unit_run signoff_function early
+.PHONY: ci test test-binning test-bist test-bist-fails bist_unit_run signoff_function early test-route-markers test-route-markers-fails
 
-test: signoff_function test-binning test-bist test-bist-fails
+test: signoff_function test-binning test-bist test-bist-fails test-route-markers test-route-markers-fails
 
 signoff_function:
 	@mkdir -p build
@@ -65,3 +65,26 @@ bist_unit_run:
 	@echo "[test-bist] running"
 	@$(BIST_UNIT_OUT)/obj/tb_bist > $(BIST_UNIT_OUT)/run.log 2>&1; status=$$?; cat $(BIST_UNIT_OUT)/run.log; \
 	  grep -q "^PASS\|^FAIL" $(BIST_UNIT_OUT)/run.log || { echo "[test-bist] no verdict (status $$status)"; exit 1; }
+
+# Route marker reader, by which the ECO reads the router's and the whole-die check's reports
+ROUTE_UNIT_DIR := build/unit_route
+test-route-markers:
+	@mkdir -p $(ROUTE_UNIT_DIR)
+	@rm -f $(ROUTE_UNIT_DIR)/missing.rpt
+	tclsh tests/route/route_markers_test.tcl | tee $(ROUTE_UNIT_DIR)/run.log
+	@grep -q "^PASS" $(ROUTE_UNIT_DIR)/run.log
+
+# The same test on a copy of the reader that lets markers without a net pass, which it must fail
+test-route-markers-fails:
+	@mkdir -p $(ROUTE_UNIT_DIR)/fault
+	@rm -f $(ROUTE_UNIT_DIR)/missing.rpt
+	@sed -e 's/if {$$count \&\& !\[llength $$nets\]} {/if {0} {/' flow/common/checks.tcl > $(ROUTE_UNIT_DIR)/fault/checks.tcl
+	@if cmp -s flow/common/checks.tcl $(ROUTE_UNIT_DIR)/fault/checks.tcl; then \
+	  echo "[test-route-markers-fails] FAILED, the fault was not planted"; exit 1; fi
+	@sed -e 's|^source flow/common/checks.tcl|source $(ROUTE_UNIT_DIR)/fault/checks.tcl|' tests/route/route_markers_test.tcl \
+	  > $(ROUTE_UNIT_DIR)/fault/route_markers_test.tcl
+	@if tclsh $(ROUTE_UNIT_DIR)/fault/route_markers_test.tcl > $(ROUTE_UNIT_DIR)/fault/run.log; then \
+	  echo "[test-route-markers-fails] FAILED, the faulty reader passed"; exit 1; fi
+	@grep -q "^FAIL" $(ROUTE_UNIT_DIR)/fault/run.log \
+	  || { echo "[test-route-markers-fails] FAILED, no FAIL verdict"; exit 1; }
+	@echo "[test-route-markers-fails] PASS: the reader that lets markers without a net pass fails the test"

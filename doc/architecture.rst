@@ -858,6 +858,10 @@ of top-route-4 left its 976 new cells unplaced.
      - ``eco``
      - ``extract.tcl``
      - ``5_route.spef``
+   * - Route check
+     - ``eco``
+     - ``check_route.tcl``
+     - ``reports/5_route_check.rpt``, ``reports/5_eco_check.rpt``
    * - ECO
      - ``eco``
      - ``eco.tcl``
@@ -982,7 +986,7 @@ without its congestion iterations the router ran its default of 50, and the
 top's ECO route of top-route-6 had not ended after 100 minutes. The ECO's
 steps ahead of the repair (``eco_pre_scripts``) run on the extracted wires
 once the incremental route has started, so that it takes up the nets they
-change. The slice has none. The top's shifts the clock branches of its port
+change; the first pass runs ``eco_pre_scripts``. The slice has none. The top's shifts the clock branches of its port
 registers (``eco_port_branches.tcl``): the trunk balance levels the west
 taps and the east trunks at the slow corner on estimated wires, and on the
 routed top the west taps' port registers lay up to 56.2 ps early at FF and
@@ -997,10 +1001,36 @@ registers within 42.6 ps of the mean (top-route-8).
 The ECO's detailed route keeps the input's wires and routes the nets that
 lost theirs, but each pass walks the whole die (top-route-8: 10,207 markers
 after a first pass of about 30 minutes, none after the tenth, 58 minutes at
-12 threads), so the top's second pass only reports the timing of the first
-(``eco_second_pass`` 0). That route left one M7 short between two nets that
-it did not count, which sign-off's routing and LVS checks report
+12 threads). That route left one M7 short between two nets that it did not
+count, which sign-off's routing and LVS checks reported (top-route-8). The
+router's checker, run on the written database in a session of its own
+(``check_route.tcl``, make's ``reports/5_eco_check.rpt``), found it: over
+the whole top at once it grew past 47 GB and was killed, so it runs in
+tiles of 60 um, and its report keeps the shorts alone, since the bare
+checker also reports markers at the edges of its own tiles that sign-off's
+routing check leaves out (662 others on that top). Each ECO pass routes the
+nets on its input's shorts again, with those on the router's markers. The
+top runs the second pass (``eco_second_pass`` 1), on the extraction of the
+first, which read -53.17 ps setup where the first's estimate had +19.27 ps
 (top-route-8).
+
+The second pass runs its own steps (``eco_second_pre_scripts``). The top's
+gives every clock port a trunk buffer as its one load
+(``eco_clock_ports.tcl``): the placement buffers every port but the
+functional clock with ``BUFx2``, so ``core_clk`` drove the clock muxes
+from its pin, which sign-off's electrical check fails, and each scan
+clock's ``BUFx2`` drove about 20 fF of wire with 139 ps of slew, so that
+the capture and shift trees arrived about 110 ps after the functional tree
+and their early and late arrivals lay 17 ps further apart under the
+derates (top-route-8). The slew repair runs again after the far-load
+buffers, whose input wires read up to 0.81 ns at SS in sign-off; it runs
+against the far-load step's tighter limit (0.9 of 320 ps). The ECO times
+the functional mode alone, and sign-off's capture mode read hold on the
+``list_ready`` ports 12 to 19 ps worse than the functional mode on the same
+paths. The data input ports' endpoints whose worst hold path starts at such
+a port therefore keep 15 ps of hold (``eco_port_hold_margin``,
+``eco_port_hold_ports``) by delay buffers on their data pins, where they
+keep 40 ps of setup at SS.
 The top's ECO gave each slice clock pin a buffer of its own there until
 top-route-6, fed from the input of the slice trunk's last buffer; that took
 one stage off the slices' clock, and the hold of lane 7's receive registers

@@ -153,3 +153,29 @@ proc report_vt_share {file} {
     error [format "SLVT holds %.1f%% of the cells, over %.0f%%" $share $slvt_share_max]
   }
 }
+
+# A marker report of the detailed router or its checker: {count nets}. A missing report, or markers that name no net,
+# are errors.
+proc read_route_markers {report} {
+  if {![file exists $report]} {
+    error "no marker report $report"
+  }
+  set nets {}
+  set count 0
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+    foreach {match net_name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$net_name ni $nets} {
+        lappend nets $net_name
+      }
+    }
+  }
+  close $channel
+  if {$count && ![llength $nets]} {
+    error "$count markers in $report name no net"
+  }
+  return [list $count $nets]
+}

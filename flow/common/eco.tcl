@@ -24,27 +24,20 @@ foreach {layer adjustment} $routing_layer_adjustments {
 # kept one M3 spacing marker from its 17th pass until it was stopped in its 41st); the ECO's route starts those nets
 # afresh.
 set marker_report [expr {$eco_input eq "5_route" ? "$report_dir/route_drc.rpt" : "$report_dir/${eco_input}_drc.rpt"}]
-if {![file exists $marker_report]} {
-  error "ECO: no marker report $marker_report from the input's detailed route"
-}
-set marker_nets {}
-set marker_count 0
-set report_channel [open $marker_report]
-foreach line [split [read $report_channel] "\n"] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr marker_count
-  }
-  foreach {match net_name} [regexp -all -inline {net:(\S+)} $line] {
-    if {$net_name ni $marker_nets} {
-      lappend marker_nets $net_name
-    }
-  }
-}
-close $report_channel
-if {$marker_count && ![llength $marker_nets]} {
-  error "ECO: $marker_count markers in $marker_report name no net"
-}
+lassign [read_route_markers $marker_report] marker_count marker_nets
 puts "ECO: $marker_count markers left by the input's detailed route, on [llength $marker_nets] nets"
+# The markers of the whole-die check of the input in a session of its own (check_route.tcl), which finds what the
+# router's own count can miss: the ECO of top-route-8 ended with 0 violations by the router's count, and this check of
+# its output found the M7 short between net6124 and net6260 that sign-off's LVS failed on.
+set check_report $report_dir/${eco_input}_check.rpt
+lassign [read_route_markers $check_report] check_count check_nets
+foreach net_name $check_nets {
+  if {$net_name ni $marker_nets} {
+    lappend marker_nets $net_name
+  }
+}
+incr marker_count $check_count
+puts "ECO: $check_count markers in the whole-die check of the input, on [llength $check_nets] nets"
 
 # The cells that the input has; those that the level's steps and the repairs add count as new below: they are
 # legalized, and not locked where their step put them
@@ -88,7 +81,8 @@ if {$eco_output eq "5_eco_2" && !$eco_second_pass} {
   write_db $build_dir/$eco_output.odb
   exit
 }
-if {!$setup_needed && !$hold_needed && !$slew_violations && ![llength $eco_pre_scripts] && !$marker_count} {
+set pass_scripts [expr {$eco_output eq "5_eco" ? $eco_pre_scripts : $eco_second_pre_scripts}]
+if {!$setup_needed && !$hold_needed && !$slew_violations && ![llength $pass_scripts] && !$marker_count} {
   puts "ECO: nothing to repair"
   close [open $report_dir/${eco_output}_drc.rpt w]
   set_case_analysis 0 [get_ports $scan_enable_port]
@@ -100,25 +94,53 @@ if {!$setup_needed && !$hold_needed && !$slew_violations && ![llength $eco_pre_s
 # The repair can stop with endpoints short: on the top, an input port into a synchroniser stayed at -28.95 ps after
 # three buffers (top-route-6). Each round puts one delay buffer ahead of each such pin, beside it, where the pin's
 # setup slack at the slow corner covers eco_hold_chain_setup_room, and the rounds end when none is left short.
-proc eco_hold_chains {} {
-  global eco_hold_margin eco_hold_chain_buffer eco_hold_chain_rounds eco_hold_chain_setup_room
+# With a list of input ports, only the endpoints in their fanout whose worst hold path starts at one of them count,
+# against their own margin and setup room. (find_timing_paths -from the ports had not ended its filtered search after
+# 20 minutes on the top; -to the fanout's endpoints takes no filter.)
+proc eco_hold_chains {margin setup_room {ports {}} {label hold_chain}} {
+  global eco_hold_chain_buffer eco_hold_chain_rounds
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set inserted 0
+  set to_args {}
+  set port_names {}
+  if {[llength $ports]} {
+    set fanout {}
+    foreach port $ports {
+      dict set port_names [get_full_name $port] 1
+      foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        dict set fanout [get_full_name $pin] $pin
+      }
+    }
+    if {![dict size $fanout]} {
+      error "ECO: $label: the ports reach no endpoint"
+    }
+    set to_args [list -to [dict values $fanout]]
+    puts "ECO: $label: [dict size $port_names] ports, [dict size $fanout] endpoints in their fanout"
+  }
   for {set round 1} {$round <= $eco_hold_chain_rounds} {incr round} {
     # The endpoints are read off the path ends before any other timing query, which can invalidate the path ends (an
     # assertion in OpenSTA's edge table when a setup slack was asked for between them)
     set ends {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+    foreach path [find_timing_paths {*}$to_args -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $margin] {
+      if {[dict size $port_names] && ![dict exists $port_names [get_full_name [get_property $path startpoint]]]} {
+        continue
+      }
       lappend ends [get_property $path endpoint]
     }
     set short {}
     foreach pin $ends {
-      if {[get_property $pin direction] ne "input" || [get_cells -quiet -of_objects $pin] eq ""} {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[get_property $pin direction] ne "input" || $cell eq ""} {
+        continue
+      }
+      # Only cells of the level: a block's input pin lies on its edge, with no room for a buffer beside it
+      if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
         continue
       }
       set setup [get_property $pin slack_max]
-      if {$setup < $eco_hold_chain_setup_room} {
-        puts "ECO: hold chain: [get_full_name $pin] left short, its setup slack is $setup"
+      if {$setup < $setup_room} {
+        puts "ECO: $label: [get_full_name $pin] left short, its setup slack is $setup"
         continue
       }
       lappend short $pin
@@ -134,11 +156,11 @@ proc eco_hold_chains {} {
       incr inserted
       insert_buffer -buffer_cell $eco_hold_chain_buffer -load_pins $pin \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name hold_chain_$inserted -net_name hold_chain_net_$inserted
+        -buffer_name ${label}_$inserted -net_name ${label}_net_$inserted
     }
-    puts "ECO: hold chain round $round: [llength $short] pins delayed"
+    puts "ECO: $label round $round: [llength $short] pins delayed"
   }
-  puts "ECO: hold chains: $inserted buffers"
+  puts "ECO: ${label}s: $inserted buffers"
   report_worst_slack -min
 }
 
@@ -177,7 +199,9 @@ if {!$eco_reroute} {
 # Run the level's steps ahead of the repair, on the extracted wires, once the incremental route has started, so that
 # it takes up the nets that they change. A step counts its changes in eco_pre_changes, and takes the wires off the
 # nets whose pins it changes on cells that it keeps.
-foreach script $eco_pre_scripts {
+# The first pass runs eco_pre_scripts and the second eco_second_pre_scripts.
+set pass_scripts [expr {$eco_output eq "5_eco" ? $eco_pre_scripts : $eco_second_pre_scripts}]
+foreach script $pass_scripts {
   source $level_dir/$script
 }
 # The test ports' nets are repaired for slew too, which the mode's case analysis hides: on the routed top of
@@ -248,12 +272,31 @@ dict for {net_name pins} $far_loads {
   puts "ECO: buffered [llength $pins] far loads of $net_name at $location"
 }
 puts "ECO: $far_load_count far-load buffers; $far_load_spread nets' far loads spread over $eco_far_load_span um, left as they are"
+# The far-load buffers leave their driver the wire to them: on the top of top-route-8 the inputs of two such buffers
+# read 0.81 and 0.75 ns of slew at SS in sign-off. The slew repair runs again on the nets that they now drive and load.
+if {$far_load_count} {
+  repair_design -slew_margin $eco_slew_margin
+}
 if {$setup_needed} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {$hold_needed} {
   repair_timing -hold -hold_margin $eco_hold_margin
-  eco_hold_chains
+  eco_hold_chains $eco_hold_margin $eco_hold_chain_setup_room
+}
+# Paths from the input ports keep a larger hold margin, by delay buffers on their endpoints' data pins where setup
+# allows: the ECO times the functional mode alone, and sign-off's capture mode read hold on the list_ready ports 12 to
+# 19 ps worse than the functional mode on the same paths (top-route-8), where the repair had left them within 5 ps.
+if {$eco_port_hold_margin > 0} {
+  set hold_ports {}
+  foreach pattern $eco_port_hold_ports {
+    foreach port [get_ports $pattern] {
+      if {[get_property $port direction] eq "input"} {
+        lappend hold_ports $port
+      }
+    }
+  }
+  eco_hold_chains $eco_port_hold_margin $eco_port_hold_setup_room $hold_ports port_hold_chain
 }
 set locked {}
 foreach inst [$block getInsts] {
@@ -363,6 +406,10 @@ global_connect
 check_supplies 0
 check_placement -verbose
 set_case_analysis 0 [get_ports $scan_enable_port]
+
+# The whole-die check of the first pass's database runs in a session of its own after this one (check_route.tcl,
+# make's reports/5_eco_check.rpt), since this session holds up to 38 GB on the top, and the second pass routes the nets
+# on its markers again. The last pass's wires are checked by sign-off's routing and LVS checks.
 write_db $build_dir/$eco_output.odb
 if {$violations > 0 && !$route_violations_allowed} {
   error "the ECO's detailed routing left $violations violations, see $report_dir/${eco_output}_drc.rpt"

@@ -233,8 +233,17 @@ set eco_route_attempts 4
 set eco_reroute 0
 # Run the second ECO pass on the extraction of the first
 set eco_second_pass 1
-# Level steps ahead of the ECO's repair
+# Level steps ahead of the ECO's repair, in its first pass and in its second
 set eco_pre_scripts {}
+set eco_second_pre_scripts {}
+# Tiles (um) of the whole-die route check, and their overlap
+set route_check_tile 60.0
+set route_check_overlap 1.0
+# Hold margin (ps) on the paths from the input ports that eco_port_hold_ports name, by delay buffers on their endpoints,
+# where the endpoint keeps the setup room (ps) at the slow corner; 0 leaves them at eco_hold_margin
+set eco_port_hold_margin 0
+set eco_port_hold_ports {}
+set eco_port_hold_setup_room 40
 
 # Views for the parent level, from the final database
 set views_source 6_final

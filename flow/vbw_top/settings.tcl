@@ -184,8 +184,9 @@ set max_supply_layer M9
 set eco_reroute 0
 # The ECO's detailed route keeps the input's wires and routes the changed nets, but each pass still walks the whole
 # die (top-route-8: 10,207 markers after a first pass of about 30 minutes, 0 after the tenth, 58 minutes in all at 12
-# threads), so the top's second pass only reports the timing of the first.
-set eco_second_pass 0
+# threads). The second pass repairs on the extraction of the first, which read -53.17 ps setup where the first's
+# estimate had +19.27 ps (top-route-8), and routes the nets on the whole-die check's markers again.
+set eco_second_pass 1
 # Port register branches on the extracted wires, ahead of the repair: the trunk balance levelled the branches at the
 # slow corner on estimated wires, and on the routed top of top-route-6 the west taps' port registers lay up to 56.2 ps
 # early at FF and group 2's east trunk up to 71.7 ps late at SS against a window of 47.15 ps (sign-off, top-route-7).
@@ -197,6 +198,15 @@ set eco_pre_scripts {eco_port_branches.tcl}
 # must bring
 set eco_port_branch_steps 3
 set eco_port_branch_gain 3
+# The clock ports' input buffers, in the second pass (eco_clock_ports.tcl says why)
+set eco_second_pre_scripts {eco_clock_ports.tcl}
+# The ECO times the functional mode alone. Sign-off's capture mode read hold on the list_ready ports 12 to 19 ps worse
+# than the functional mode on the same paths (top-route-8), part of which the clock ports' buffers take back; the
+# data input ports' paths keep 15 ps in the functional mode, where their endpoints keep 40 ps of setup at SS for a
+# buffer.
+set eco_port_hold_margin 15
+set eco_port_hold_ports {tri_valid tri_data* list_ready*}
+set eco_port_hold_setup_room 40
 
 # Bumps and drop analysis
 # VDD and VSS bumps each lie on a 50 um array, VSS offset by half a pitch in x and y, fed over their 16 um pads.

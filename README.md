@@ -63,13 +63,14 @@ runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: design, bench, coverage and mutant checks at both levels, the binning and BIST unit tests, the slice flow through placement with its floorplan rules, the top's synthesis, and the early sign-off runs |
+| `make ci` | The test command: design, bench, coverage and mutant checks at both levels, the binning, BIST and route marker unit tests, the slice flow through placement with its floorplan rules, the top's synthesis, and the early sign-off runs |
 | `make gds LEVEL=vbw_slice` | Synthesis, floorplan, power grid, placement, clock tree, routing, ECO, final database and GDS of the slice |
 | `make views LEVEL=vbw_slice` | The slice's abstract LEF and Liberty views for the top, one corner a session |
 | `make gds LEVEL=vbw_top` | The same for the top, with the slice's views and GDS |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each with `--record`, then the project's own scripts |
 | `make test-binning` | The binning unit test |
 | `make test-bist` | The BIST unit test: every March C- write and read, the length and the result with stuck SRAM bits; `make test-bist-fails` runs it on a copy whose even write data bits are inverted and expects it to fail |
+| `make test-route-markers` | Unit test of the reader by which the ECO takes the router's and the route check's markers; `make test-route-markers-fails` runs it on a copy that lets markers without a net pass and expects it to fail |
 
 ### The project's own scripts
 

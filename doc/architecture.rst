@@ -1023,8 +1023,14 @@ clock's ``BUFx2`` drove about 20 fF of wire with 139 ps of slew, so that
 the capture and shift trees arrived about 110 ps after the functional tree
 and their early and late arrivals lay 17 ps further apart under the
 derates (top-route-8). The slew repair runs again after the far-load
-buffers, whose input wires read up to 0.81 ns at SS in sign-off; it runs
-against the far-load step's tighter limit (0.9 of 320 ps). The ECO times
+buffers, whose input wires read up to 0.81 ns at SS in sign-off
+(top-route-8). The far-load step finds its nets under a slew limit on the
+whole design, which also binds the slices' input pins, whose own limit is
+far higher; the step raises it to 1 us after its report, since OpenSTA
+cannot take it off. Left at the step's 288 ps, the second repair put 635
+buffers on 359 nets, many of them broadcast bits in the spine, and the
+second pass's route ended with 502 markers there (top-route-9); put back
+to 320 ps, a dry run still found 316 violations on the slices' pins. The ECO times
 the functional mode alone, and sign-off's capture mode read hold on the
 ``list_ready`` ports 12 to 19 ps worse than the functional mode on the same
 paths. The data input ports' endpoints whose worst hold path starts at such

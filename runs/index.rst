@@ -195,6 +195,18 @@ of the runs that decided something follow the table.
      - 0 (route)
      - 0 markers counted by the ECO's route; one M7 short in sign-off
      - 8,025.3 um2 of cells, 69.87% with the macros (sign-off)
+   * - top-route-9
+     - vbw_top
+     - whole-die route check of top-route-8's first ECO pass; second ECO
+       pass with clock port buffers and port hold chains, routed and
+       finished; not signed off, and the final of top-route-8 kept
+     - +25.04 (ECO's estimate), -438.94 (finishing's extraction, SS)
+     - -56,190.7 (finishing, SS)
+     - +5.07 (ECO's estimate), +3.44 (finishing, FF)
+     - congestion left by the ECO's incremental global route (GRT-0115)
+     - 502 markers left by the ECO's route (266 shorts), on M6, M7 and V6
+       in the spine
+     - not measured
    * - top-place-trial
      - vbw_top
      - placement on a stand-in slice view
@@ -227,4 +239,5 @@ of the runs that decided something follow the table.
    top-route-6
    top-route-7
    top-route-8
+   top-route-9
    bench-mutants-1

@@ -202,11 +202,12 @@ set eco_port_branch_gain 3
 set eco_second_pre_scripts {eco_clock_ports.tcl}
 # The ECO times the functional mode alone. Sign-off's capture mode read hold on the list_ready ports 12 to 19 ps worse
 # than the functional mode on the same paths (top-route-8), part of which the clock ports' buffers take back; the
-# data input ports' paths keep 15 ps in the functional mode, where their endpoints keep 40 ps of setup at SS for a
-# buffer.
+# data input ports' paths keep 15 ps in the functional mode, where their endpoints keep 60 ps of setup at SS for a
+# buffer: with 40 ps, a dry run of the second pass placed 125 delay buffers and its setup fell from +25.09 to +0.75 ps
+# by estimate (top-route-9).
 set eco_port_hold_margin 15
 set eco_port_hold_ports {tri_valid tri_data* list_ready*}
-set eco_port_hold_setup_room 40
+set eco_port_hold_setup_room 60
 
 # Bumps and drop analysis
 # VDD and VSS bumps each lie on a 50 um array, VSS offset by half a pitch in x and y, fed over their 16 um pads.

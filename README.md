@@ -17,7 +17,13 @@ fails: setup -52.39 ps and hold -16.2 ps (capture mode) at the `list_ready`
 ports, 42 pins over the slew limit at SS, and one M7 short between two nets
 that the ECO's detailed route left without counting it, which routing and
 LVS report; its 24 other checks pass, clocks (port registers within 42.6 ps
-of the mean), DRC (on the deck's sample of windows) and IR among them. The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*): a change to it needs a reason from a report, a review finding or a failing test.
+of the mean), DRC (on the deck's sample of windows) and IR among them. A
+second ECO pass on that top (run top-route-9), which routes the short's nets
+again from a whole-die route check and repairs on the first pass's
+extraction, ended its route with 502 markers in the spine, since its slew
+repair ran against a design-wide limit left by the far-load step; it is not
+taken further, the flow now lifts that limit, and the fixed pass has not
+run. The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*): a change to it needs a reason from a report, a review finding or a failing test.
 
 ![vbw_top routed (run top-route-8, after its ECO), M4 to M6: the eight slices in two rows facing the spine, the input column on the west, the binning column and the counter SRAMs on the east](doc/images/vbw_top_routed.png)
 
@@ -41,7 +47,7 @@ of the mean), DRC (on the deck's sample of windows) and IR among them. The RTL i
 | Scan chains | every chain shifts and captures | slice 4 x 1,878 (slice-route-4) and top 16 chains (top-route-8) pass shift, capture per phase and shift on the routed netlists | `make scan_sim` |
 | Top setup at 943 ps, SS, extracted | WNS at least 0 | open: -52.39 ps at SS, hold -16.2 ps in capture and -5.9 ps in func at FF, in sign-off after the ECO (run top-route-8) | `make signoff_top` |
 | Top clocks | port registers within 47 ps of the mean, clock slew 60 ps | port registers within 42.6 ps of the mean at SS, 34.5 ps at TT and 33.5 ps at FF; clock slew 55.3 ps (run top-route-8) | `make signoff_top` |
-| Top routing | no overflow, no violation | 0 global-route overflow (run top-route-6); open: one M7 short after the ECO, which its detailed route did not count, so routing and LVS fail in sign-off; DRC passes (run top-route-8) | `make route LEVEL=vbw_top`, `make signoff_top` |
+| Top routing | no overflow, no violation | 0 global-route overflow (run top-route-6); open: one M7 short after the ECO, which its detailed route did not count, so routing and LVS fail in sign-off; DRC passes (run top-route-8). The route check finds the short; the second ECO pass that routes it again left 502 markers (run top-route-9) | `make route LEVEL=vbw_top`, `make signoff_top` |
 | Top cells of its own | about 15,000 (specification), at most 45,000 at synthesis | 39,424 after synthesis, of which 976 tie cells, one for each load (run top-route-5) | `make synth LEVEL=vbw_top` |
 | Top final cell area | follows from the outline | 8,025.3 um2 in 51,309 instances (taps, fill, decap and macros apart), 69.87% of the core with the macros (run top-route-8) | `make layout_figures LEVEL=vbw_top` |
 | Static IR, functional, top | 2.0% at measured peak | 1.60% (11.2 mV) at 104.2 mW (run top-route-8) | `make signoff_top` |

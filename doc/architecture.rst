@@ -1030,7 +1030,10 @@ far higher; the step raises it to 1 us after its report, since OpenSTA
 cannot take it off. Left at the step's 288 ps, the second repair put 635
 buffers on 359 nets, many of them broadcast bits in the spine, and the
 second pass's route ended with 502 markers there (top-route-9); put back
-to 320 ps, a dry run still found 316 violations on the slices' pins. The ECO times
+to 320 ps, a dry run still found 316 violations on the slices' pins. With the
+limit raised, the second pass changed 198 cells, routed 409 nets to 0
+markers in 45 minutes, and its partial sign-off passed routing, LVS and
+clocks, with hold missed only by 2.0 ps in capture at FF (top-route-9). The ECO times
 the functional mode alone, and sign-off's capture mode read hold on the
 ``list_ready`` ports 12 to 19 ps worse than the functional mode on the same
 paths. The data input ports' endpoints whose worst hold path starts at such

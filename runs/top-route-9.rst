@@ -1,12 +1,12 @@
 top-route-9: a whole-die route check, and the top's second ECO pass
-==================================================================
+===================================================================
 
 This run took up three misses of top-route-8: the M7 short that the ECO's
 detailed route left without counting it, the setup miss on the
 ``list_ready`` ports that the ECO's estimate had not seen (+19.27 ps by
 estimate, -53.17 ps once extracted), and the capture-mode hold misses on
-the same ports, which the ECO does not time. Its first second pass routed
-badly and was not taken further. The fixed pass routed clean and is the
+the same ports, which the ECO does not time. The first run of its second ECO
+pass routed badly and was not taken further. The fixed pass routed clean and is the
 build's final now, with a partial sign-off; top-route-8's whole sign-off
 stays the one in runs/signoff.csv.
 
@@ -212,7 +212,7 @@ in runs/signoff.csv, which keeps the whole sign-off of top-route-8.
 Not done in this run
 --------------------
 
-- No sign-off ran on the first second pass's final database: its
+- No sign-off ran on the final database of the second pass's first run: its
   finishing read -438.94 ps and its route left 502 markers. Its databases
   and reports are kept in the build folder.
 - The fixed pass had a partial sign-off only (above); DRC, IR, power,

@@ -198,8 +198,16 @@ set eco_pre_scripts {eco_port_branches.tcl}
 # must bring
 set eco_port_branch_steps 3
 set eco_port_branch_gain 3
-# The clock ports' input buffers, in the second pass (eco_clock_ports.tcl says why)
-set eco_second_pre_scripts {eco_clock_ports.tcl}
+# The clock ports' input buffers, and wide nets on setup-critical paths split into clusters of loads, in the second pass
+# (eco_clock_ports.tcl and eco_split_loads.tcl say why)
+set eco_second_pre_scripts {eco_clock_ports.tcl eco_split_loads.tcl}
+# Nets with at least eco_split_fanout loads, one of which keeps less than eco_split_slack ps of setup at SS on the
+# extracted wires, get a buffer for each group of at most eco_split_group loads. A trial of the step on the final of
+# top-route-9, at 0 ps, chose 8 nets of the binning unit (lane 1's skid entry enable among them) and 27 groups.
+set eco_split_fanout 32
+set eco_split_group 24
+set eco_split_slack 50
+set eco_split_buffer BUFx8_ASAP7_75t_L
 # The ECO times the functional mode alone. Sign-off's capture mode read hold on the list_ready ports 12 to 19 ps worse
 # than the functional mode on the same paths (top-route-8), part of which the clock ports' buffers take back; the
 # data input ports' paths keep 15 ps in the functional mode, where their endpoints keep 60 ps of setup at SS for a

@@ -4,10 +4,6 @@ source flow/common/open.tcl
 set ::clock_tree_built 1
 set eco_input $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
-# A level may give its second pass a setup margin of its own
-if {$eco_output eq "5_eco_2" && [info exists eco_second_setup_margin]} {
-  set eco_setup_margin $eco_second_setup_margin
-}
 # The constraints are read once the extracted wires are, below: the port budgets' reference register is the one nearest
 # the mean clock arrival when the SDC is read, and read without wires it can lie far from the mean of the routed tree
 # (31 ps late on a global route of top-route-6), which shifts every port path by as much.

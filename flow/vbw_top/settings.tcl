@@ -200,7 +200,7 @@ set eco_port_branch_steps 3
 set eco_port_branch_gain 3
 # The clock ports' input buffers, and wide nets on setup-critical paths split into clusters of loads, in the second pass
 # (eco_clock_ports.tcl and eco_split_loads.tcl say why)
-set eco_second_pre_scripts {eco_clock_ports.tcl eco_split_loads.tcl eco_slew_wires.tcl}
+set eco_second_pre_scripts {eco_clock_ports.tcl eco_split_loads.tcl}
 # Nets with at least eco_split_fanout loads, one of which keeps less than eco_split_slack ps of setup at SS on the
 # extracted wires, get a buffer for each group of at most eco_split_group loads. A trial of the step on the final of
 # top-route-9, at 0 ps, chose 8 nets of the binning unit (lane 1's skid entry enable among them) and 27 groups.
@@ -208,16 +208,6 @@ set eco_split_fanout 32
 set eco_split_group 24
 set eco_split_slack 50
 set eco_split_buffer BUFx8_ASAP7_75t_L
-# Pins within eco_slew_wire_share of the cells' slew limit on the extracted wires: buffers that drive them become
-# eco_slew_wire_driver, and a load pin gets an eco_slew_wire_repeater halfway from its driver. A trial on the first pass of
-# top-route-9 resized 80 buffers of the slices' broadcast bits (BUFx2 to BUFx4 before, up to 323 ps at their outputs;
-# 35 to 116 ps after, on the same extracted wires) and put 25 repeaters ahead of far-load buffers and SRAM data pins.
-set eco_slew_wire_share 0.9
-set eco_slew_wire_driver BUFx8_ASAP7_75t_L
-set eco_slew_wire_repeater BUFx8_ASAP7_75t_L
-# The second pass's setup repair aims higher on the top: with the split nets its estimate read +25.39 ps, and the
-# finishing's extraction -3.24 ps on lane 3's skid entries (top-route-10, first run)
-set eco_second_setup_margin 45
 # The ECO times the functional mode alone. Sign-off's capture mode read hold on the list_ready ports 12 to 19 ps worse
 # than the functional mode on the same paths (top-route-8), part of which the clock ports' buffers take back; the
 # data input ports' paths keep 15 ps in the functional mode, where their endpoints keep 60 ps of setup at SS for a

@@ -1039,7 +1039,18 @@ the functional mode alone, and sign-off's capture mode read hold on the
 paths. The data input ports' endpoints whose worst hold path starts at such
 a port therefore keep 15 ps of hold (``eco_port_hold_margin``,
 ``eco_port_hold_ports``) by delay buffers on their data pins, where they
-keep 40 ps of setup at SS.
+keep 60 ps of setup at SS.
+
+The second pass also splits the binning unit's wide enables
+(``eco_split_loads.tcl``). A lane's skid entry enable reaches up to 97
+loads from one buffer. The loads lie within about 15 x 9 um, but the
+routed net is a long chain, and lane 1's read 85 ps of wire delay and
+257 ps of slew at its far loads at SS (top-route-9). The repair times a
+net that it changes from its placement, which read +39.44 ps on that path
+where the extraction read -53.44 ps. The step therefore works on the
+extracted wires before any repair. Each net with at least 32 loads, one of
+them with less than 50 ps of setup at SS, gets a ``BUFx8`` for each group
+of at most 24 loads, and the pass then reached -3.24 ps (top-route-10).
 The top's ECO gave each slice clock pin a buffer of its own there until
 top-route-6, fed from the input of the slice trunk's last buffer; that took
 one stage off the slices' clock, and the hold of lane 7's receive registers

@@ -207,6 +207,18 @@ of the runs that decided something follow the table.
      - 502 markers left by the ECO's route (266 shorts), on M6, M7 and V6
        in the spine
      - not measured
+   * - top-route-10
+     - vbw_top
+     - second ECO pass again on top-route-8's first pass, with the binning
+       unit's wide enables split; whole sign-off (SIGNOFF OPEN). A second
+       run with a slew step was not taken further
+     - -3.02 (sign-off, SS); +25.39 (ECO's estimate), -3.24 (finishing);
+       -221.06 (finishing, second run)
+     - -3.3 (sign-off, SS)
+     - -0.02 (sign-off, capture at FF), +5.13 (func at FF)
+     - not reported by the ECO's incremental global route
+     - 0 markers; routing, LVS and DRC pass in sign-off
+     - 8,063.2 um2 of cells, 70.19% with the macros (sign-off)
    * - top-place-trial
      - vbw_top
      - placement on a stand-in slice view
@@ -240,4 +252,5 @@ of the runs that decided something follow the table.
    top-route-7
    top-route-8
    top-route-9
+   top-route-10
    bench-mutants-1

@@ -12,19 +12,15 @@ memory BIST and the test clocking.
 
 The design is **not signed off**. The slice gives SIGNOFF PASS in the whole
 sign-off run (run slice-route-4: +5.16 ps setup, +4.65 ps hold). The top's
-last whole sign-off run (run top-route-8, on the routed top after its first
-ECO pass) fails: setup -52.39 ps and hold -16.2 ps (capture mode) at the
-`list_ready` ports, 42 pins over the slew limit at SS, and one M7 short
-that the ECO's detailed route left without counting it; its 24 other checks
-pass, clocks, DRC (on the deck's sample of windows) and IR among them. The
-top's final is now that of its second ECO pass (run top-route-9), which
-routes the short's nets again from a whole-die route check. Its partial
-sign-off (slack, clocks, electrical, routing, LVS) passes routing and LVS;
-setup is -53.44 ps at the `list_ready` ports, hold -2.0 ps in capture at FF
-(every other hold item passes), 23 pins are over the slew limit at SS, and
-clocks pass (port registers within 45.3 ps of the mean at SS). The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*): a change to it needs a reason from a report, a review finding or a failing test.
+whole sign-off run (run top-route-10, on the routed top after its second
+ECO pass, which splits the binning unit's wide enables) gives SIGNOFF OPEN:
+setup misses by 3.02 ps at SS on two `list_ready[3]` endpoints, hold by
+0.02 ps in capture at FF on one `list_ready[0]` endpoint, and 24 pins are
+over the slew limit at SS (the worst 0.386 ns, at far-load buffers' inputs
+in the spine). Its 27 other checks pass, routing, LVS, clocks, IR and DRC
+(on the deck's sample of windows) among them. The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*): a change to it needs a reason from a report, a review finding or a failing test.
 
-![vbw_top routed (run top-route-9, after its second ECO pass), M4 to M6: the eight slices in two rows facing the spine, the input column on the west, the binning column and the counter SRAMs on the east](doc/images/vbw_top_routed.png)
+![vbw_top routed (run top-route-10, after its second ECO pass), M4 to M6: the eight slices in two rows facing the spine, the input column on the west, the binning column and the counter SRAMs on the east](doc/images/vbw_top_routed.png)
 
 ## Targets and results
 
@@ -42,15 +38,16 @@ clocks pass (port registers within 45.3 ps of the mean at SS). The RTL is frozen
 | Slice utilization | 54% | open: 59.28% routed (run slice-route-4; clock tree, hold and port buffers) | `make layout_figures LEVEL=vbw_slice` |
 | Slice outline | 1.4:1 | 81.27 x 113.94 um | `make floorplan LEVEL=vbw_slice` |
 | Slice final cell area | follows from the outline and the utilization | 5,164.9 um2 in 30,743 instances (taps, fill and decap apart) on a core of 78.52 x 110.97 um, 8,712.9 um2 (run slice-route-4) | `make layout_figures LEVEL=vbw_slice` |
-| SLVT share | at most 28% per level | slice 0.46% (run slice-route-4), top 1.53% (run top-route-9), routed | `make slvt_share LEVEL=...` |
-| Scan chains | every chain shifts and captures | slice 4 x 1,878 (slice-route-4) and top 16 chains (top-route-9) pass shift, capture per phase and shift on the routed netlists | `make scan_sim` |
-| Top setup at 943 ps, SS, extracted | WNS at least 0 | open: -53.44 ps at SS, hold -2.0 ps in capture at FF, in the partial sign-off after the second ECO pass (run top-route-9); -52.39 ps and -16.2 ps in capture at SS in the whole sign-off of top-route-8 | `make signoff_top` |
-| Top clocks | port registers within 47 ps of the mean, clock slew 60 ps | port registers within 45.3 ps of the mean at SS, 36.8 ps at TT and 32.9 ps at FF; clock slew 55.3 ps (run top-route-9, partial sign-off) | `make signoff_top` |
-| Top routing | no overflow, no violation | 0 global-route overflow (run top-route-6); routing and LVS pass after the second ECO pass, which routed the M7 short of top-route-8 again from the route check (run top-route-9, partial sign-off); DRC passed on top-route-8's final and has not run on this one | `make route LEVEL=vbw_top`, `make signoff_top` |
+| SLVT share | at most 28% per level | slice 0.46% (run slice-route-4), top 1.47% (run top-route-10), routed | `make slvt_share LEVEL=...` |
+| Scan chains | every chain shifts and captures | slice 4 x 1,878 (slice-route-4) and top 16 chains (top-route-10) pass shift, capture per phase and shift on the routed netlists | `make scan_sim` |
+| Top setup at 943 ps, SS, extracted | WNS at least 0 | open: -3.02 ps at SS (2 endpoints), hold -0.02 ps in capture at FF (1 endpoint), in the whole sign-off after the second ECO pass (run top-route-10); -53.44 ps in top-route-9 | `make signoff_top` |
+| Top clocks | port registers within 47 ps of the mean, clock slew 60 ps | pass, 38 of 38 items; clock slew 55.3 ps (run top-route-10) | `make signoff_top` |
+| Top slew, capacitance and fanout | within Liberty's limits | open: 24 pins over the slew limit at SS, 9 at TT, 7 at FF; the worst 0.386 ns at SS (run top-route-10) | `make signoff_top` |
+| Top routing | no overflow, no violation | 0 global-route overflow (run top-route-6); routing, LVS and DRC pass after the second ECO pass (run top-route-10) | `make route LEVEL=vbw_top`, `make signoff_top` |
 | Top cells of its own | about 15,000 (specification), at most 45,000 at synthesis | 39,424 after synthesis, of which 976 tie cells, one for each load (run top-route-5) | `make synth LEVEL=vbw_top` |
-| Top final cell area | follows from the outline | 8,041.8 um2 in 51,434 instances (taps, fill, decap and macros apart), 69.88% of the core with the macros (run top-route-9) | `make layout_figures LEVEL=vbw_top` |
-| Static IR, functional, top | 2.0% at measured peak | 1.60% (11.2 mV) at 104.2 mW (run top-route-8; not run on top-route-9's final) | `make signoff_top` |
-| Static IR, staggered shift, top | 2.5% | 0.917% VDD, 0.663% VSS at 111.5 mW in shift (routed top of top-route-8, gate-level shift activity; not run on top-route-9's final) | `make shift_ir LEVEL=vbw_top` |
+| Top final cell area | follows from the outline | 8,063.2 um2 in 51,577 instances (taps, fill, decap and macros apart), 69.90% of the core with the macros (run top-route-10) | `make layout_figures LEVEL=vbw_top` |
+| Static IR, functional, top | 2.0% at measured peak | 1.71% (11.97 mV) at 104.2 mW (run top-route-10) | `make signoff_top` |
+| Static IR, staggered shift, top | 2.5% | 0.917% VDD, 0.663% VSS at 111.6 mW in shift (routed top of top-route-10, gate-level shift activity) | `make shift_ir LEVEL=vbw_top` |
 | Mutants caught | 26 of 30 and 14 of 20 | pass at both levels | `make test` |
 | Coverage, lines and branches | 90% | pass at both levels | `make test` |
 

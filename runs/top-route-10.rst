@@ -194,14 +194,22 @@ timing read -0.52 ps setup and +5.13 ps hold, from -3.24 ps and +5.13 ps.
 The last endpoint (lane 3's list data 35) needs the ``list_ready[3]``
 port's input hold buffer faster, which the 15 ps hold margin refused. With
 a 25 ps hold target on the ports' endpoints, the script swapped 585 cells
-for hold and its timing fell to -1,645.94 ps; the cause was not found. The
+for hold, and ``report_worst_slack`` then read -1,645.94 ps while
+``report_checks`` read -0.52 ps as the worst path of ``core_clk``; the
+cause was not found. The
 script was not made a stage of the flow, and no sign-off ran on its
 result.
 
 Not done in this run
 --------------------
 
-- Flat timing ran on this final afterwards (below, if it ended).
+- Flat timing ran on this sign-off's outputs (``make -j4 flat_timing
+  FLAT_BOUNDARY=0``) and fails: setup -47.07 ps at SS in func and bist,
+  from group 2's broadcast bits 166 and 163 into the queue heads of slices
+  7 and 3, which the top's sign-off times through the slice's Liberty view
+  and passes; hold -15.07 ps at SS and -21.57 ps at FF on ``tri_data``
+  inputs, -32.72 and -41.22 ps in capture on ``list_ready`` inputs. Shift
+  passes in both corners.
 - The electrical miss is not repaired. Its pins are the inputs of far-load
   buffers whose wires run along the spine and the outputs of broadcast
   buffers that drive six slices' pins.

@@ -18,7 +18,10 @@ setup misses by 3.02 ps at SS on two `list_ready[3]` endpoints, hold by
 0.02 ps in capture at FF on one `list_ready[0]` endpoint, and 24 pins are
 over the slew limit at SS (the worst 0.386 ns, at far-load buffers' inputs
 in the spine). Its 27 other checks pass, routing, LVS, clocks, IR and DRC
-(on the deck's sample of windows) among them. The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*): a change to it needs a reason from a report, a review finding or a failing test.
+(on the deck's sample of windows) among them. Flat timing across the
+hierarchy (`make flat_timing`) fails on the same final: setup -47.07 ps at
+SS from the steering unit's broadcast bits into two slices' queue heads,
+and hold on the data input ports. The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*): a change to it needs a reason from a report, a review finding or a failing test.
 
 ![vbw_top routed (run top-route-10, after its second ECO pass), M4 to M6: the eight slices in two rows facing the spine, the input column on the west, the binning column and the counter SRAMs on the east](doc/images/vbw_top_routed.png)
 

@@ -1,13 +1,9 @@
-# Split wide nets on setup-critical paths into clusters of loads, each behind a buffer of its own
+# Wide net splits
 
-# The lanes' skid entry enables each reach 94 loads from one BUFx16f. The loads lie within 15 x 9 um, but the routed
-# net is a long chain: on the final of top-route-9 the enable of lane 1 read 85 ps of wire delay and 267 ps of slew at
-# its far loads at SS, and the NAND2x1 behind it 55 ps (sign-off, list_ready[1] into the skid entries, -53.44 ps).
-# The repair times a net that it touches from its placement, which sees a short star and not the routed chain, and its
-# estimate of those paths stood about 75 ps above what the extraction read after both ECO passes of top-route-8 and
-# top-route-9. This step reads the extracted wires: each net with at least eco_split_fanout loads, one of which keeps
-# less than eco_split_slack ps of setup, has its loads cut into groups of at most eco_split_group by halving them
-# along the longer side of their box, and each group gets an eco_split_buffer at its loads' centre.
+# The repair times a net that it changes from its placement, which sees a short star where the router laid a long
+# chain: lane 1's skid entry enable (94 loads within 15 x 9 um) read 85 ps of wire delay and 267 ps of slew at its far
+# loads at SS (top-route-9). Split such nets on the extracted wires, before any repair, into groups of loads behind a
+# buffer each.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 if {[[ord::get_db] findMaster $eco_split_buffer] eq "NULL"} {

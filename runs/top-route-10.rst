@@ -2,7 +2,7 @@ top-route-10: split enables and a slew step in the second ECO pass
 ==================================================================
 
 This run took up the setup miss of top-route-9 at the ``list_ready`` ports
-(-53.44 ps at SS) and its 23 pins over the slew limit. Both passes of the
+(-53.44 ps at SS) and its 23 pins over the slew limit. Both runs of the
 second ECO pass below start from top-route-8's first pass (``5_eco.odb``
 and its extraction), as top-route-9's did; the stages upstream were marked
 up to date with ``make -t``.
@@ -47,7 +47,7 @@ extracted wires before any repair. Each net with at least 32 loads, one of
 which keeps less than 50 ps of setup at SS, has its loads halved along the
 longer side of their box until each group has at most 24, and each group
 gets a ``BUFx8`` at its loads' centre. On the first pass's extraction it
-split 35 nets of the binning unit with 111 buffers, the enable above
+split 35 nets (34 of them in the binning unit) with 111 buffers, the enable above
 (-37.45 ps there) into four.
 
 First run
@@ -92,10 +92,11 @@ extracted against 97 ps estimated. The broadcast buffers (``BUFx3`` and
 pin by its estimate and stops. A second new step, ``eco_slew_wires.tcl``,
 acts on the extracted slews of the pins within 0.9 of the 320 ps limit
 instead: a buffer that drives such a pin becomes a ``BUFx8``, and a load pin
-gets a ``BUFx8`` halfway from its driver. On the first pass's extraction it
-resized 80 buffers, most of them the slices' broadcast bits (35 to 116 ps
-after, on the same wires), and added 25 repeaters, 17 of them ahead of
-far-load buffers whose inputs read 365 to 808 ps. The second pass's setup margin also rose from 25 to 45 ps
+gets a ``BUFx8`` halfway from its driver (commit 4e84ed5). On the first
+pass's extraction it resized 80 buffers, most of them the slices'
+broadcast bits (35 to 116 ps after, on the same wires), and added 25
+repeaters, 17 of them ahead of far-load buffers whose inputs read 365 to
+808 ps. The second pass's setup margin also rose from 25 to 45 ps
 (``eco_second_setup_margin``), by the gap of the first run.
 
 Second run
@@ -138,10 +139,9 @@ changed, and put 27 buffers where the first run put 2.
 
 The run was not taken further. The slew step and the margin were taken
 out of the flow again, and the first run's databases were put back as the
-build's final, so that make rebuilds what was signed off. A slew step
-that holds must run after the far-load step and the slew repair, on
-extracted wires, which the ECO does not have at that point; it was not
-tried again.
+build's final, so that make rebuilds what sign-off judged. A slew step
+placed after the far-load step and the slew repair would judge those
+nets by estimate again; no other placement of the step was tried.
 
 Sign-off
 --------
@@ -180,6 +180,17 @@ scan_shift_vcd_top`` and ``make shift_ir LEVEL=vbw_top`` (SHIFT_IR PASS:
 LEVEL=vbw_top`` (1.47%) and ``make layout_figures LEVEL=vbw_top`` (8,063.2
 um2 in 51,577 cells, 69.90% of the core with the macros).
 
+Flat timing
+-----------
+
+``make -j4 flat_timing FLAT_BOUNDARY=0`` ran on this sign-off's outputs and
+fails. Setup reads -47.07 ps at SS in func and bist, from group 2's
+broadcast bits 166 and 163 into the queue heads of slices 7 and 3, which
+the top's sign-off times through the slice's Liberty view and passes.
+Hold reads -15.07 ps at SS and -21.57 ps at FF on ``tri_data`` inputs, and
+-32.72 and -41.22 ps in capture on ``list_ready`` inputs. Shift passes at
+both corners.
+
 Threshold voltage swaps
 -----------------------
 
@@ -196,20 +207,12 @@ port's input hold buffer faster, which the 15 ps hold margin refused. With
 a 25 ps hold target on the ports' endpoints, the script swapped 585 cells
 for hold, and ``report_worst_slack`` then read -1,645.94 ps while
 ``report_checks`` read -0.52 ps as the worst path of ``core_clk``; the
-cause was not found. The
-script was not made a stage of the flow, and no sign-off ran on its
-result.
+cause was not found. The script was not made a stage of the flow, and no
+sign-off ran on its result.
 
 Not done in this run
 --------------------
 
-- Flat timing ran on this sign-off's outputs (``make -j4 flat_timing
-  FLAT_BOUNDARY=0``) and fails: setup -47.07 ps at SS in func and bist,
-  from group 2's broadcast bits 166 and 163 into the queue heads of slices
-  7 and 3, which the top's sign-off times through the slice's Liberty view
-  and passes; hold -15.07 ps at SS and -21.57 ps at FF on ``tri_data``
-  inputs, -32.72 and -41.22 ps in capture on ``list_ready`` inputs. Shift
-  passes in both corners.
 - The electrical miss is not repaired. Its pins are the inputs of far-load
   buffers whose wires run along the spine and the outputs of broadcast
   buffers that drive six slices' pins.

@@ -84,7 +84,12 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_global_route.odb flow/common/detail_rou
 	$(call stage,5_route,env CORNERS="slow fast" $(OPENROAD) flow/common/detail_route.tcl)
 
 # Last timing repairs on the routed database, with the touched nets routed again
-eco: $(BUILD_DIR)/5_eco_2.odb
+# The top runs a third pass, of threshold voltage swaps and slew repeaters on the extraction of the second
+ECO_FINAL_vbw_slice := 5_eco_2
+ECO_FINAL_vbw_top := 5_eco_3
+ECO_FINAL := $(ECO_FINAL_$(LEVEL))
+export ECO_FINAL
+eco: $(BUILD_DIR)/$(ECO_FINAL).odb
 $(BUILD_DIR)/5_route.spef: $(BUILD_DIR)/5_route.odb flow/common/extract.tcl $(SETTINGS) $(OPEN)
 	$(call stage,5_extract,env EXTRACT_STAGE=5_route $(OPENROAD) flow/common/extract.tcl)
 
@@ -104,9 +109,15 @@ $(BUILD_DIR)/5_eco.spef: $(BUILD_DIR)/5_eco.odb flow/common/extract.tcl $(SETTIN
 $(BUILD_DIR)/5_eco_2.odb: $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef $(BUILD_DIR)/reports/5_eco_check.rpt $(ECO_INPUTS)
 	$(call stage,5_eco_2,env CORNERS="slow fast" ECO_INPUT=5_eco ECO_OUTPUT=5_eco_2 $(OPENROAD) flow/common/eco.tcl)
 
+$(BUILD_DIR)/5_eco_2.spef: $(BUILD_DIR)/5_eco_2.odb flow/common/extract.tcl $(SETTINGS) $(OPEN)
+	$(call stage,5_eco_2_extract,env EXTRACT_STAGE=5_eco_2 $(OPENROAD) flow/common/extract.tcl)
+
+$(BUILD_DIR)/5_eco_3.odb: $(BUILD_DIR)/5_eco_2.odb $(BUILD_DIR)/5_eco_2.spef $(BUILD_DIR)/reports/5_eco_2_check.rpt $(ECO_INPUTS) flow/common/eco_swap.tcl
+	$(call stage,5_eco_3,env CORNERS="slow fast" ECO_INPUT=5_eco_2 ECO_OUTPUT=5_eco_3 $(OPENROAD) flow/common/eco.tcl)
+
 # Final database, netlist and parasitics
 finish: $(BUILD_DIR)/6_final.odb
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_eco_2.odb flow/common/finish.tcl $(SETTINGS) $(OPEN) $(SDC)
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/$(ECO_FINAL).odb flow/common/finish.tcl $(SETTINGS) $(OPEN) $(SDC)
 	$(call stage,6_finish,env CORNERS="slow fast" $(OPENROAD) flow/common/finish.tcl)
 
 # GDS: the routed DEF streamed with the cells' layouts and those of the level's blocks

@@ -81,8 +81,10 @@ if {$eco_output eq "5_eco_2" && !$eco_second_pass} {
   write_db $build_dir/$eco_output.odb
   exit
 }
-set pass_scripts [expr {$eco_output eq "5_eco" ? $eco_pre_scripts : $eco_second_pre_scripts}]
-if {!$setup_needed && !$hold_needed && !$slew_violations && ![llength $pass_scripts] && !$marker_count} {
+# The third pass (5_eco_3) runs only its own steps: threshold voltage swaps, and the level's eco_third_pre_scripts
+set third_pass [expr {$eco_output eq "5_eco_3"}]
+set pass_scripts [dict get [dict create 5_eco $eco_pre_scripts 5_eco_2 $eco_second_pre_scripts 5_eco_3 $eco_third_pre_scripts] $eco_output]
+if {!$third_pass && !$setup_needed && !$hold_needed && !$slew_violations && ![llength $pass_scripts] && !$marker_count} {
   puts "ECO: nothing to repair"
   close [open $report_dir/${eco_output}_drc.rpt w]
   set_case_analysis 0 [get_ports $scan_enable_port]
@@ -165,14 +167,25 @@ proc eco_hold_chains {margin setup_room {ports {}} {label hold_chain}} {
 }
 
 # Repair with the extracted wires, keeping placed cells where they are
-# Unchanged cells are locked around legalization, so that only new and resized cells move.
+# Unchanged cells are locked around legalization, so that only new and resized cells move. The third pass counts a
+# cell by its footprint: a cell's threshold voltage variants share their outline, pins and obstructions and differ only
+# in their implant layer, so that a swap keeps the cell's place and wires. The first two passes count it by its master,
+# as in the run whose databases the third pass starts from (top-route-10).
+proc eco_cell_key {inst} {
+  global third_pass
+  set name [[$inst getMaster] getName]
+  if {$third_pass} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $name {_ASAP7_75t} name
+  }
+  return [list $name {*}[$inst getLocation]]
+}
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   if {![dict exists $known [$inst getName]]} {
     continue
   }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [eco_cell_key $inst]
 }
 set fillers {}
 foreach inst [$block getInsts] {
@@ -199,111 +212,116 @@ if {!$eco_reroute} {
 # Run the level's steps ahead of the repair, on the extracted wires, once the incremental route has started, so that
 # it takes up the nets that they change. A step counts its changes in eco_pre_changes, and takes the wires off the
 # nets whose pins it changes on cells that it keeps.
-# The first pass runs eco_pre_scripts and the second eco_second_pre_scripts.
-set pass_scripts [expr {$eco_output eq "5_eco" ? $eco_pre_scripts : $eco_second_pre_scripts}]
+# The first pass runs eco_pre_scripts, the second eco_second_pre_scripts and the third eco_third_pre_scripts.
 foreach script $pass_scripts {
   source $level_dir/$script
 }
-# The test ports' nets are repaired for slew too, which the mode's case analysis hides: on the routed top of
-# top-route-7 the input buffer of test_mode drove the four clock muxes' selects and the west column's gates with
-# 2.1 ns of slew at SS in sign-off, which times slew in every mode. The shift enable stays free afterwards.
-foreach port $test_case_ports {
-  unset_case_analysis [get_ports $port]
-}
-repair_design -slew_margin $eco_slew_margin
-foreach port $test_case_ports {
-  if {$port ne $scan_enable_port} {
-    set_case_analysis 0 [get_ports $port]
+# The third pass swaps threshold voltages on the extracted wires and does none of the repairs below, whose changes
+# would need the whole routing step again and another pass to time them on extracted wires
+if {$third_pass} {
+  source flow/common/eco_swap.tcl
+} else {
+  # The test ports' nets are repaired for slew too, which the mode's case analysis hides: on the routed top of
+  # top-route-7 the input buffer of test_mode drove the four clock muxes' selects and the west column's gates with
+  # 2.1 ns of slew at SS in sign-off, which times slew in every mode. The shift enable stays free afterwards.
+  foreach port $test_case_ports {
+    unset_case_analysis [get_ports $port]
   }
-}
-
-# Give the far loads of a net still near its slew limit a buffer beside them
-# repair_design leaves a net whose driver is fast and whose wire is slow: on the slice one scan enable net read
-# 0.34 ns at its far loads with 9 ps at its driver. A buffer at the loads' centre takes their capacitance off the wire.
-# The cells' own limit is 320 ps, and the step reads the pins within its share of it from a limit on the whole design,
-# which the SDC does not set. That limit binds the block pins too, whose own is far higher, and OpenSTA has no command
-# to take it off: the step raises it afterwards to 1 us, which binds no pin. Left at the share, the slew repair after
-# the step repaired every net against 288 ps (top-route-9: 635 buffers on 359 nets, many of them the broadcast bits to
-# the slices in the spine, whose detailed route then ended with 502 markers there and the extraction read -438.94 ps);
-# put back to 320 ps, it still found 316 violations, on the slices' input pins.
-set_max_transition [expr {$eco_far_load_share * [sta::time_sta_ui 320e-12]}] [current_design]
-tee -quiet -variable slew_report {report_check_types -max_slew -violators -format end}
-set_max_transition [sta::time_sta_ui 1e-6] [current_design]
-set far_loads {}
-foreach line [split $slew_report "\n"] {
-  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-    set pin [get_pins $pin_name]
-    if {[get_property $pin direction] eq "input"} {
-      dict lappend far_loads [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-  }
-}
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set far_load_count 0
-set far_load_spread 0
-dict for {net_name pins} $far_loads {
-  if {[llength $pins] < 2} {
-    continue
-  }
-  # Loads spread wider than eco_far_load_span are no cluster, and stay with repair_design: on the top of top-route-7
-  # the 320 slice_data bits, each broadcast to six slices in both rows, got their buffers at one point in the spine,
-  # and the detailed route left 951 markers there
-  set xs {}
-  set ys {}
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-    lappend xs $pin_x
-    lappend ys $pin_y
-  }
-  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-  if {$span > $eco_far_load_span * $dbu} {
-    incr far_load_spread
-    continue
-  }
-  set x 0.0
-  set y 0.0
-  # A pin's own position counts, not its cell's origin: a slice's input pins lie on its spine edge, and the origins of
-  # the six slices that a broadcast bit reaches averaged to a point inside slice 1 (top-route-7)
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-    if {!$found} {
-      error "ECO: far load [get_full_name $pin] has no shape to place a buffer by"
-    }
-    set x [expr {$x + $pin_x}]
-    set y [expr {$y + $pin_y}]
-  }
-  set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
-  set index [incr far_load_count]
-  insert_buffer -buffer_cell $eco_far_load_buffer -load_pins $pins -location $location \
-    -buffer_name far_load_buffer_$index -net_name far_load_net_$index
-  puts "ECO: buffered [llength $pins] far loads of $net_name at $location"
-}
-puts "ECO: $far_load_count far-load buffers; $far_load_spread nets' far loads spread over $eco_far_load_span um, left as they are"
-# The far-load buffers leave their driver the wire to them: on the top of top-route-8 the inputs of two such buffers
-# read 0.81 and 0.75 ns of slew at SS in sign-off. The slew repair runs again on the nets that they now drive and load.
-if {$far_load_count} {
   repair_design -slew_margin $eco_slew_margin
-}
-if {$setup_needed} {
-  repair_timing -setup -setup_margin $eco_setup_margin
-}
-if {$hold_needed} {
-  repair_timing -hold -hold_margin $eco_hold_margin
-  eco_hold_chains $eco_hold_margin $eco_hold_chain_setup_room
-}
-# Paths from the input ports keep a larger hold margin, by delay buffers on their endpoints' data pins where setup
-# allows: the ECO times the functional mode alone, and sign-off's capture mode read hold on the list_ready ports 12 to
-# 19 ps worse than the functional mode on the same paths (top-route-8), where the repair had left them within 5 ps.
-if {$eco_port_hold_margin > 0} {
-  set hold_ports {}
-  foreach pattern $eco_port_hold_ports {
-    foreach port [get_ports $pattern] {
-      if {[get_property $port direction] eq "input"} {
-        lappend hold_ports $port
+  foreach port $test_case_ports {
+    if {$port ne $scan_enable_port} {
+      set_case_analysis 0 [get_ports $port]
+    }
+  }
+
+  # Give the far loads of a net still near its slew limit a buffer beside them
+  # repair_design leaves a net whose driver is fast and whose wire is slow: on the slice one scan enable net read
+  # 0.34 ns at its far loads with 9 ps at its driver. A buffer at the loads' centre takes their capacitance off the wire.
+  # The cells' own limit is 320 ps, and the step reads the pins within its share of it from a limit on the whole design,
+  # which the SDC does not set. That limit binds the block pins too, whose own is far higher, and OpenSTA has no command
+  # to take it off: the step raises it afterwards to 1 us, which binds no pin. Left at the share, the slew repair after
+  # the step repaired every net against 288 ps (top-route-9: 635 buffers on 359 nets, many of them the broadcast bits to
+  # the slices in the spine, whose detailed route then ended with 502 markers there and the extraction read -438.94 ps);
+  # put back to 320 ps, it still found 316 violations, on the slices' input pins.
+  set_max_transition [expr {$eco_far_load_share * [sta::time_sta_ui 320e-12]}] [current_design]
+  tee -quiet -variable slew_report {report_check_types -max_slew -violators -format end}
+  set_max_transition [sta::time_sta_ui 1e-6] [current_design]
+  set far_loads {}
+  foreach line [split $slew_report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      set pin [get_pins $pin_name]
+      if {[get_property $pin direction] eq "input"} {
+        dict lappend far_loads [get_full_name [get_nets -of_objects $pin]] $pin
       }
     }
   }
-  eco_hold_chains $eco_port_hold_margin $eco_port_hold_setup_room $hold_ports port_hold_chain
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set far_load_count 0
+  set far_load_spread 0
+  dict for {net_name pins} $far_loads {
+    if {[llength $pins] < 2} {
+      continue
+    }
+    # Loads spread wider than eco_far_load_span are no cluster, and stay with repair_design: on the top of top-route-7
+    # the 320 slice_data bits, each broadcast to six slices in both rows, got their buffers at one point in the spine,
+    # and the detailed route left 951 markers there
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      lappend xs $pin_x
+      lappend ys $pin_y
+    }
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {$span > $eco_far_load_span * $dbu} {
+      incr far_load_spread
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    # A pin's own position counts, not its cell's origin: a slice's input pins lie on its spine edge, and the origins of
+    # the six slices that a broadcast bit reaches averaged to a point inside slice 1 (top-route-7)
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      if {!$found} {
+        error "ECO: far load [get_full_name $pin] has no shape to place a buffer by"
+      }
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+    set index [incr far_load_count]
+    insert_buffer -buffer_cell $eco_far_load_buffer -load_pins $pins -location $location \
+      -buffer_name far_load_buffer_$index -net_name far_load_net_$index
+    puts "ECO: buffered [llength $pins] far loads of $net_name at $location"
+  }
+  puts "ECO: $far_load_count far-load buffers; $far_load_spread nets' far loads spread over $eco_far_load_span um, left as they are"
+  # The far-load buffers leave their driver the wire to them: on the top of top-route-8 the inputs of two such buffers
+  # read 0.81 and 0.75 ns of slew at SS in sign-off. The slew repair runs again on the nets that they now drive and load.
+  if {$far_load_count} {
+    repair_design -slew_margin $eco_slew_margin
+  }
+  if {$setup_needed} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  if {$hold_needed} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+    eco_hold_chains $eco_hold_margin $eco_hold_chain_setup_room
+  }
+  # Paths from the input ports keep a larger hold margin, by delay buffers on their endpoints' data pins where setup
+  # allows: the ECO times the functional mode alone, and sign-off's capture mode read hold on the list_ready ports 12 to
+  # 19 ps worse than the functional mode on the same paths (top-route-8), where the repair had left them within 5 ps.
+  if {$eco_port_hold_margin > 0} {
+    set hold_ports {}
+    foreach pattern $eco_port_hold_ports {
+      foreach port [get_ports $pattern] {
+        if {[get_property $port direction] eq "input"} {
+          lappend hold_ports $port
+        }
+      }
+    }
+    eco_hold_chains $eco_port_hold_margin $eco_port_hold_setup_room $hold_ports port_hold_chain
+  }
 }
 # A dry run (ECO_DRY_RUN=1) stops here, after the repairs' reports, and writes nothing
 if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
@@ -315,7 +333,7 @@ if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [lindex [eco_cell_key $inst] 0] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -340,7 +358,7 @@ set touched 0
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [eco_cell_key $inst]} {
     continue
   }
   incr changed

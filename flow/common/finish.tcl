@@ -4,8 +4,10 @@ source flow/common/open.tcl
 set ::clock_tree_built 1
 # The constraints are read after the extracted wires, so that the port budgets refer to the register nearest the
 # routed tree's mean clock arrival, as in the ECO
-puts "Reading $build_dir/5_eco_2.odb"
-read_db $build_dir/5_eco_2.odb
+# The last ECO pass of the level (the Makefile's ECO_FINAL)
+set eco_final $::env(ECO_FINAL)
+puts "Reading $build_dir/$eco_final.odb"
+read_db $build_dir/$eco_final.odb
 
 # Write the database and the DEF before extraction, which drops the router's patches
 write_db $build_dir/6_final.odb

@@ -236,6 +236,19 @@ set eco_second_pass 1
 # Level steps ahead of the ECO's repair, in its first pass and in its second
 set eco_pre_scripts {}
 set eco_second_pre_scripts {}
+# Level steps of the third pass, where the level has one (the Makefile's ECO_FINAL), ahead of its threshold voltage
+# swaps and port hold buffers (eco_swap.tcl says how they work): drivers over eco_swap_slew_share of the slew limit;
+# cells on the port hold paths short of eco_swap_port_hold_margin where setup keeps eco_swap_setup_room; buffers on
+# those still short, on an input whose net's loads keep eco_swap_buffer_setup_room; and cells on the setup paths short
+# of eco_swap_setup_margin where hold keeps eco_swap_hold_margin, in at most eco_swap_rounds rounds (ps)
+set eco_third_pre_scripts {}
+set eco_swap_slew_share 0.9
+set eco_swap_port_hold_margin 20
+set eco_swap_setup_room 30
+set eco_swap_buffer_setup_room 20
+set eco_swap_setup_margin 10
+set eco_swap_hold_margin 15
+set eco_swap_rounds 3
 # Tiles (um) of the whole-die route check, and their overlap
 set route_check_tile 60.0
 set route_check_overlap 1.0

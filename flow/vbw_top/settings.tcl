@@ -216,6 +216,13 @@ set eco_split_buffer BUFx8_ASAP7_75t_L
 set eco_port_hold_margin 15
 set eco_port_hold_ports {tri_valid tri_data* list_ready*}
 set eco_port_hold_setup_room 60
+# The third pass: repeaters on long wires whose far inputs are over eco_repeater_share of the slew limit
+# (eco_slew_repeaters.tcl says why), then the threshold voltage swaps. The port hold paths keep 20 ps in the functional
+# mode, which the capture mode reads up to 19 ps worse (above); sign-off's capture mode read -0.02 ps of hold on
+# list_ready[0] where the second pass had left 15 ps (top-route-10).
+set eco_third_pre_scripts {eco_slew_repeaters.tcl}
+set eco_repeater_share 0.9
+set eco_repeater_buffer BUFx4_ASAP7_75t_L
 
 # Bumps and drop analysis
 # VDD and VSS bumps each lie on a 50 um array, VSS offset by half a pitch in x and y, fed over their 16 um pads.

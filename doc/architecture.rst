@@ -870,6 +870,10 @@ of top-route-4 left its 976 new cells unplaced.
      - ``eco``
      - ``extract.tcl``, ``eco.tcl``
      - ``5_eco.spef``, ``5_eco_2.odb``
+   * - Third ECO pass (top)
+     - ``eco``
+     - ``check_route.tcl``, ``extract.tcl``, ``eco.tcl``, ``eco_swap.tcl``
+     - ``reports/5_eco_2_check.rpt``, ``5_eco_2.spef``, ``5_eco_3.odb``
    * - Finishing
      - ``finish``
      - ``finish.tcl``
@@ -1051,6 +1055,32 @@ where the extraction read -53.44 ps. The step therefore works on the
 extracted wires before any repair. Each net with at least 32 loads, one of
 them with less than 50 ps of setup at SS, gets a ``BUFx8`` for each group
 of at most 24 loads, and the pass then reached -3.24 ps (top-route-10).
+
+The top runs a third pass (``5_eco_3``, the Makefile's ``ECO_FINAL``) on the
+extraction of the second and on its whole-die route check, which makes none
+of the first two passes' repairs. Its level step (``eco_slew_repeaters.tcl``)
+puts a repeater halfway between the driver and each input of the level's
+cells over 0.9 of the 320 ps slew limit whose driver is under it: the
+far-load buffers of the second pass sat about 107 um along the spine from
+their drivers, whose routes ran up to 330 um around the spine's crowding,
+and read up to 386 ps with 22 to 32 ps at the driver (top-route-10). The
+pass then swaps threshold voltages (``eco_swap.tcl``): a cell's R, L and SL
+variants share their outline, pins and obstructions and differ only in their
+implant layer, so a swap keeps the cell's place and wires, and the pass
+counts a swapped cell as unchanged. Drivers over 0.9 of the limit get a
+faster variant; cells on the data input ports' hold paths short of 20 ps
+get a slower one where setup keeps 30 ps; an endpoint still short gets a
+delay buffer on the input of its hold path nearest to it whose net keeps
+20 ps of setup, where its setup paths have left the hold path; and cells on
+setup paths short of 10 ps get a faster variant, the capture register
+among them, where hold keeps 15 ps. Each swap stands only where the setup
+and hold slack through the cell and through its inputs' drivers keep their
+value or the margins; the session's worst slack is not read, since after
+one swap it read -992 ps where no such path was found, and kept that value
+once the swap was undone. On top-route-10's final the pass added 15
+repeaters and 108 delay buffers, swapped 433 cells, routed 239 nets to 0
+markers in 38 minutes, and its finishing read +8.11 ps setup and +5.13 ps
+hold with no pin over the slew limit (top-route-11).
 The top's ECO gave each slice clock pin a buffer of its own there until
 top-route-6, fed from the input of the slice trunk's last buffer; that took
 one stage off the slices' clock, and the hold of lane 7's receive registers

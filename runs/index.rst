@@ -219,6 +219,18 @@ of the runs that decided something follow the table.
      - not reported by the ECO's incremental global route
      - 0 markers; routing, LVS and DRC pass in sign-off
      - 8,063.2 um2 of cells, 70.19% with the macros (sign-off)
+   * - top-route-11
+     - vbw_top
+     - third ECO pass on top-route-10's final: slew repeaters, threshold
+       voltage swaps and port hold buffers; whole sign-off (SIGNOFF PASS)
+     - +6.19 (sign-off, SS); +10.11 (the pass's own timing), +8.11
+       (finishing)
+     - 0 (sign-off)
+     - +5.13 (sign-off, FF, every mode)
+     - not reported by the ECO's incremental global route
+     - 0 markers; routing, LVS and DRC pass in sign-off
+     - 8,072.6 um2 of cells (sign-off), 69.91% with the macros
+       (``make layout_figures``)
    * - top-place-trial
      - vbw_top
      - placement on a stand-in slice view
@@ -253,4 +265,5 @@ of the runs that decided something follow the table.
    top-route-8
    top-route-9
    top-route-10
+   top-route-11
    bench-mutants-1

@@ -17,16 +17,16 @@ vbw_slice,wire_length_um,257218
 vbw_top,bench_cycles,6249
 vbw_top,bench_stamp_rate_pct,106.7
 vbw_top,bench_unit_stamps_per_cycle,1.11
-vbw_top,cell_area_um2,8063.16
+vbw_top,cell_area_um2,8072.57
 vbw_top,core_area_um2,118360
 vbw_top,die_area_um2,119942
 vbw_top,excepted_endpoints,53164
 vbw_top,exceptions,18
-vbw_top,hold_slack_ns,-2.3e-05
+vbw_top,hold_slack_ns,0.005131
 vbw_top,max_delays_ns,2
 vbw_top,period_ns,0.943
-vbw_top,power_mw,104.211
-vbw_top,setup_slack_ns,-0.003018
+vbw_top,power_mw,104.212
+vbw_top,setup_slack_ns,0.006189
 vbw_top,synth_cells,39404
 vbw_top,timed_endpoints,105550
-vbw_top,wire_length_um,709878
+vbw_top,wire_length_um,708328

@@ -10,20 +10,20 @@ two levels: `vbw_slice`, hardened once and placed eight times, and `vbw_top`,
 which holds the steering, the binning with eight 32x46 counter SRAMs, the
 memory BIST and the test clocking.
 
-The design is **not signed off**. The slice gives SIGNOFF PASS in the whole
-sign-off run (run slice-route-4: +5.16 ps setup, +4.65 ps hold). The top's
-whole sign-off run (run top-route-10, on the routed top after its second
-ECO pass, which splits the binning unit's wide enables) gives SIGNOFF OPEN:
-setup misses by 3.02 ps at SS on two `list_ready[3]` endpoints, hold by
-0.02 ps in capture at FF on one `list_ready[0]` endpoint, and 24 pins are
-over the slew limit at SS (the worst 0.386 ns, at far-load buffers' inputs
-in the spine). Its 27 other checks pass, routing, LVS, clocks, IR and DRC
-(on the deck's sample of windows) among them. Flat timing across the
-hierarchy (`make flat_timing`) fails on the same final: setup -47.07 ps at
-SS from the steering unit's broadcast bits into two slices' queue heads,
-and hold on the data input ports. The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*): a change to it needs a reason from a report, a review finding or a failing test.
+Both levels give SIGNOFF PASS in their whole sign-off runs: the slice in
+run slice-route-4 (+5.16 ps setup, +4.65 ps hold) and the top in run
+top-route-11, after its third ECO pass (+6.19 ps setup at SS, +5.13 ps hold
+at FF, in every mode; 29 checks pass, DRC on the deck's sample of windows).
+The block is not ready for integration yet. Flat timing across the
+hierarchy (`make flat_timing`) fails on the top's final (see
+`signoff/pending`, row `flat_timing`); the slices' input pins take the
+steering unit's broadcast bits with up to 1.22 ns of slew, which the
+slice's Liberty view sets no limit for, so sign-off does not judge them
+(row `slice_input_slew`); and a rebuild of the top by make from a clean
+checkout has not yet reproduced its final (row `top_global_route`).
+The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*): a change to it needs a reason from a report, a review finding or a failing test.
 
-![vbw_top routed (run top-route-10, after its second ECO pass), M4 to M6: the eight slices in two rows facing the spine, the input column on the west, the binning column and the counter SRAMs on the east](doc/images/vbw_top_routed.png)
+![vbw_top routed (run top-route-11, after its third ECO pass), M4 to M6: the eight slices in two rows facing the spine, the input column on the west, the binning column and the counter SRAMs on the east](doc/images/vbw_top_routed.png)
 
 ## Targets and results
 
@@ -41,16 +41,16 @@ and hold on the data input ports. The RTL is frozen at commit d972335 (see the a
 | Slice utilization | 54% | open: 59.28% routed (run slice-route-4; clock tree, hold and port buffers) | `make layout_figures LEVEL=vbw_slice` |
 | Slice outline | 1.4:1 | 81.27 x 113.94 um | `make floorplan LEVEL=vbw_slice` |
 | Slice final cell area | follows from the outline and the utilization | 5,164.9 um2 in 30,743 instances (taps, fill and decap apart) on a core of 78.52 x 110.97 um, 8,712.9 um2 (run slice-route-4) | `make layout_figures LEVEL=vbw_slice` |
-| SLVT share | at most 28% per level | slice 0.46% (run slice-route-4), top 1.47% (run top-route-10), routed | `make slvt_share LEVEL=...` |
-| Scan chains | every chain shifts and captures | slice 4 x 1,878 (slice-route-4) and top 16 chains (top-route-10) pass shift, capture per phase and shift on the routed netlists | `make scan_sim` |
-| Top setup at 943 ps, SS, extracted | WNS at least 0 | open: -3.02 ps at SS (2 endpoints), hold -0.02 ps in capture at FF (1 endpoint), in the whole sign-off after the second ECO pass (run top-route-10); -53.44 ps in top-route-9 | `make signoff_top` |
-| Top clocks | port registers within 47 ps of the mean, clock slew 60 ps | pass, 38 of 38 items; clock slew 55.3 ps (run top-route-10) | `make signoff_top` |
-| Top slew, capacitance and fanout | within Liberty's limits | open: 24 pins over the slew limit at SS, 9 at TT, 7 at FF; the worst 0.386 ns at SS (run top-route-10) | `make signoff_top` |
-| Top routing | no overflow, no violation | 0 global-route overflow (run top-route-6); routing, LVS and DRC pass after the second ECO pass (run top-route-10) | `make route LEVEL=vbw_top`, `make signoff_top` |
+| SLVT share | at most 28% per level | slice 0.46% (run slice-route-4), top 1.51% (run top-route-11), routed | `make slvt_share LEVEL=...` |
+| Scan chains | every chain shifts and captures | slice 4 x 1,878 (slice-route-4) and top 16 chains (top-route-11) pass shift, capture per phase and shift on the routed netlists | `make scan_sim` |
+| Top setup at 943 ps, SS, extracted | WNS at least 0 | +6.19 ps at SS, hold +5.13 ps at FF, every mode, in the whole sign-off after the third ECO pass (run top-route-11); -3.02 ps in top-route-10 | `make signoff_top` |
+| Top clocks | port registers within 47 ps of the mean, clock slew 60 ps | pass, 38 of 38 items; clock slew 55.3 ps (run top-route-11) | `make signoff_top` |
+| Top slew, capacitance and fanout | within Liberty's limits | pass (run top-route-11; 24 pins over the slew limit in top-route-10). The slices' input pins are not judged, since their view sets no limit: 1,516 of them read over 320 ps at SS | `make signoff_top` |
+| Top routing | no overflow, no violation | 0 global-route overflow (run top-route-6); routing, LVS and DRC pass after the third ECO pass (run top-route-11) | `make route LEVEL=vbw_top`, `make signoff_top` |
 | Top cells of its own | about 15,000 (specification), at most 45,000 at synthesis | 39,424 after synthesis, of which 976 tie cells, one for each load (run top-route-5) | `make synth LEVEL=vbw_top` |
-| Top final cell area | follows from the outline | 8,063.2 um2 in 51,577 instances (taps, fill, decap and macros apart), 69.90% of the core with the macros (run top-route-10) | `make layout_figures LEVEL=vbw_top` |
-| Static IR, functional, top | 2.0% at measured peak | 1.71% (11.97 mV) at 104.2 mW (run top-route-10) | `make signoff_top` |
-| Static IR, staggered shift, top | 2.5% | 0.917% VDD, 0.663% VSS at 111.6 mW in shift (routed top of top-route-10, gate-level shift activity) | `make shift_ir LEVEL=vbw_top` |
+| Top final cell area | follows from the outline | 8,072.6 um2 in 51,700 instances (taps, fill, decap and macros apart), 69.91% of the core with the macros (run top-route-11) | `make layout_figures LEVEL=vbw_top` |
+| Static IR, functional, top | 2.0% at measured peak | 1.71% (11.97 mV) at 104.2 mW (run top-route-11) | `make signoff_top` |
+| Static IR, staggered shift, top | 2.5% | 0.917% VDD, 0.663% VSS at 111.6 mW in shift (routed top of top-route-11, gate-level shift activity) | `make shift_ir LEVEL=vbw_top` |
 | Mutants caught | 26 of 30 and 14 of 20 | pass at both levels | `make test` |
 | Coverage, lines and branches | 90% | pass at both levels | `make test` |
 

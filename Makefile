@@ -10,12 +10,20 @@ BUILD_DIR ?= build/$(LEVEL)
 RTL_DIR ?= rtl
 export LEVEL BUILD_DIR RTL_DIR THREADS
 
-# Tools, at most four threads each
+# Tools, at a thread count fixed for each level and stage, since placement, routing and repair may change with it:
+# four in synthesis and the slice's stages, eight in the top's
 PYTHON_EXE ?= python3
-THREADS := 4
-export YOSYS_MAX_THREADS := $(THREADS)
+LEVEL_THREADS_vbw_top := 8
+THREADS := $(or $(LEVEL_THREADS_$(LEVEL)),4)
+export YOSYS_MAX_THREADS := 4
 YOSYS := yosys -c
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+# Detailed routing, whose result depends on the thread count, and the ECO passes that route run at a count of their
+# own for each level: the slice's route at four threads had not converged after 2 h 10 min (slice-route-4)
+ROUTE_THREADS_vbw_slice := 8
+ROUTE_THREADS_vbw_top := 12
+ROUTE_THREADS := $(or $(ROUTE_THREADS_$(LEVEL)),$(THREADS))
+OPENROAD_ROUTE := env THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 
 # Inputs of every stage
 SETTINGS := flow/common/settings.tcl flow/$(LEVEL)/settings.tcl
@@ -83,7 +91,7 @@ $(BUILD_DIR)/5_global_route.odb: $(BUILD_DIR)/4_cts.odb flow/common/global_route
 
 route: $(BUILD_DIR)/5_route.odb
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_global_route.odb flow/common/detail_route.tcl $(SETTINGS) $(OPEN) $(CONSTRAINTS)
-	$(call stage,5_route,env CORNERS="slow fast" $(OPENROAD) flow/common/detail_route.tcl)
+	$(call stage,5_route,env CORNERS="slow fast" $(OPENROAD_ROUTE) flow/common/detail_route.tcl)
 
 # Last timing repairs on the routed database, with the touched nets routed again
 # The top runs a third pass, of threshold voltage swaps and slew repeaters on the extraction of the second
@@ -102,20 +110,20 @@ $(BUILD_DIR)/reports/%_check.rpt: $(BUILD_DIR)/%.odb flow/common/check_route.tcl
 
 ECO_INPUTS := flow/common/eco.tcl flow/common/check_route.tcl $(SETTINGS) $(OPEN) $(LEVEL_SCRIPTS) $(CONSTRAINTS)
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(BUILD_DIR)/reports/5_route_check.rpt $(ECO_INPUTS)
-	$(call stage,5_eco,env CORNERS="slow fast" ECO_INPUT=5_route ECO_OUTPUT=5_eco $(OPENROAD) flow/common/eco.tcl)
+	$(call stage,5_eco,env CORNERS="slow fast" ECO_INPUT=5_route ECO_OUTPUT=5_eco $(OPENROAD_ROUTE) flow/common/eco.tcl)
 
 # A second pass on the extraction of the first, since the first times its own new wires only by estimate
 $(BUILD_DIR)/5_eco.spef: $(BUILD_DIR)/5_eco.odb flow/common/extract.tcl $(SETTINGS) $(OPEN)
 	$(call stage,5_eco_extract,env EXTRACT_STAGE=5_eco $(OPENROAD) flow/common/extract.tcl)
 
 $(BUILD_DIR)/5_eco_2.odb: $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef $(BUILD_DIR)/reports/5_eco_check.rpt $(ECO_INPUTS)
-	$(call stage,5_eco_2,env CORNERS="slow fast" ECO_INPUT=5_eco ECO_OUTPUT=5_eco_2 $(OPENROAD) flow/common/eco.tcl)
+	$(call stage,5_eco_2,env CORNERS="slow fast" ECO_INPUT=5_eco ECO_OUTPUT=5_eco_2 $(OPENROAD_ROUTE) flow/common/eco.tcl)
 
 $(BUILD_DIR)/5_eco_2.spef: $(BUILD_DIR)/5_eco_2.odb flow/common/extract.tcl $(SETTINGS) $(OPEN)
 	$(call stage,5_eco_2_extract,env EXTRACT_STAGE=5_eco_2 $(OPENROAD) flow/common/extract.tcl)
 
 $(BUILD_DIR)/5_eco_3.odb: $(BUILD_DIR)/5_eco_2.odb $(BUILD_DIR)/5_eco_2.spef $(BUILD_DIR)/reports/5_eco_2_check.rpt $(ECO_INPUTS) flow/common/eco_swap.tcl
-	$(call stage,5_eco_3,env CORNERS="slow fast" ECO_INPUT=5_eco_2 ECO_OUTPUT=5_eco_3 $(OPENROAD) flow/common/eco.tcl)
+	$(call stage,5_eco_3,env CORNERS="slow fast" ECO_INPUT=5_eco_2 ECO_OUTPUT=5_eco_3 $(OPENROAD_ROUTE) flow/common/eco.tcl)
 
 # Final database, netlist and parasitics
 finish: $(BUILD_DIR)/6_final.odb

@@ -567,10 +567,13 @@ Slice
 ~~~~~
 
 The slice stands upright with a height-to-width ratio of 1.4 at 54%
-utilization. The floorplan script takes the cell area of the synthesized
-netlist after the scan flops are inserted, divides it by the utilization and
+utilization once routed. The floorplan script takes the cell area of the
+synthesized netlist after the scan flops are inserted, adds the share that
+the later stages add to it (clock tree, hold, port and repair buffers and
+resizing: 9.8% on slice-route-4, whose core had been sized for the scan
+netlist alone and which ended at 59.28%), divides it by the utilization and
 solves for the outline with a 1.35 um core margin. The floorplan and the
-placement of the slice (``make place LEVEL=vbw_slice`` at commit 72b6233)
+placement of the slice (``make place LEVEL=vbw_slice``, run slice-route-5)
 give these sizes.
 
 .. list-table::
@@ -580,17 +583,19 @@ give these sizes.
    * - Quantity
      - Value
    * - Cell area with scan flops
-     - 4,706.5 um2
+     - 4,703.6 um2
+   * - The same grown by 9.8%
+     - 5,164.5 um2
    * - Core area at 54%
-     - 8,715.8 um2
+     - 9,563.9 um2
    * - Core
-     - 78.570 x 111.240 um, 53.8% used
+     - 82.296 x 116.370 um, 49.1% used by the scan netlist
    * - Die
-     - 81.270 x 113.940 um (1.402:1), against about 78 x 109 um in the
+     - 84.996 x 119.070 um (1.401:1), against about 78 x 109 um in the
        plan
    * - Placed cell area
-     - 4,777 um2 (55%), with 1,101 port and repair buffers and 1,445 tap
-       and end cells
+     - 49.7% of the core, with 403 port buffers, the placement's repair
+       buffers and 1,511 tap and end cells (0.5%)
 
 All slice pins are on the spine edge, the north edge in the slice's own
 frame. They lie on M5 at a pitch of two tracks (0.096 um), in three groups
@@ -608,15 +613,15 @@ straps skipped.
    * - Triangle
      - ``tri_valid``, ``tri_taken``, ``tri_data``
      - 322
-     - 4.9 to 38.1
+     - 6.3 to 39.9
    * - Control
      - ``scan_in``, ``rst``, ``core_clk``, ``scan_en``, ``scan_out``
      - 11
-     - 40.1 to 41.1
+     - 42.0 to 42.9
    * - Sample
      - ``smp_valid``, ``smp_credit``, ``smp_data``
      - 73
-     - 43.1 to 50.7
+     - 45.2 to 52.6
 
 Placement puts a buffer at every port but the clock, because the sign-off
 command wants a buffer at every port that switches. In the slice these are
@@ -625,25 +630,40 @@ analysis, so the functional case analysis of the test inputs is lifted while
 it runs.
 
 The tile buffer and its compare logic are placed by region guides as 16
-sample columns along the south edge, one per buffer lane, each 4.32 um wide
-and 67.23 um tall. The queue, the walker and the flush output registers sit
-in a 9.18 um band along the pin edge, and the stamp datapath fills the
-middle at 64% density. The columns are sized for a density of 0.56 and the
+sample columns along the south edge, one per buffer lane, each 4.59 um wide
+and 63.18 um tall. The queue, the walker and the flush output registers sit
+in an 8.91 um band along the pin edge, and the stamp datapath fills the
+middle at 48% density (slice-route-5; 4.32 x 67.23 um columns, a 9.18 um
+band and 64% in the smaller core of slice-route-4). The columns are sized for a density of 0.56 and the
 band for 0.52, because the clock and hold buffers of the tree stage join the
 region of their neighbours. At 0.60, the first clock tree took the columns
 to 70% and the band to 77%, while the middle stayed at 58%. With the present
 sizes they reached 62% and 60% (commit eabf7c1).
+
+The regions are exclusive and cover every row but the 0.54 um gaps between
+the columns, so the global placer puts the buffers of its timing-driven
+repair, which join no group, at the west edge: all 736 of slice-route-5's
+went to its 10 um there. Each new cell joins the group of most of its
+neighbours, and one that lies outside that group's region then moves to the
+centre of the cells that it connects to before the legalizer finishes. Until
+slice-route-5 the legalizer took them from the west edge into the middle
+region's south-west corner, where 290 of slice-route-4's 506 piled up; with
+the larger core of slice-route-5, 468 of 736 did, and its global route ended
+100 rounds with 1,359 overflow there. With the move, 85 stay in that corner
+(those whose neighbours are there), the legalized HPWL fell from
+181,961 um to 164,280 um, the global route needed one extra round and the
+detailed route ended with 198,440 um of wire (257,244 um on slice-route-4).
 
 M6 over the slices
 ~~~~~~~~~~~~~~~~~~
 
 The slice routes on M1 to M6 and keeps a third of its M6 tracks free for the
 top. M6 is horizontal with a 64 nm pitch. The slice's M6 supply straps lie on
-a 5.4 um pitch, so its 111.24 um core holds 20 pitches. Each pitch holds one
+a 5.4 um pitch, so its 116.37 um core holds 21 pitches. Each pitch holds one
 free stripe and one strap pair half a pitch apart. A stripe is a third of the
-die height over 20, rounded up to whole tracks, which gives 30 tracks
-(1.920 um). The 20 stripes keep 600 M6 tracks free over each slice, 33.7% of
-its height.
+die height over 21, rounded up to whole tracks, which gives 30 tracks
+(1.920 um). The 21 stripes keep 630 M6 tracks free over each slice, 33.9% of
+its height (slice-route-5).
 
 The stripes carry the top's buses between the columns and the slice pins.
 These are the packet broadcast (320 wires common to all slices, plus
@@ -651,7 +671,7 @@ These are the packet broadcast (320 wires common to all slices, plus
 (``smp_valid``, ``smp_data`` and ``smp_credit``, 73 wires a slice). The
 heaviest cut lies between the third and the fourth slice column, where the
 broadcast still runs east and the records of six slices run east, about 760
-wires. The two slice rows offer 1,200 free M6 tracks at that cut, and the
+wires. The two slice rows offer 1,260 free M6 tracks at that cut, and the
 spine channel adds about 360 horizontal tracks on M4 and M6.
 
 Top
@@ -666,8 +686,8 @@ the lane outputs at the ``list_*`` pins. ``core_clk`` enters at the west edge
 on the spine axis, and the test pins are on the south edge.
 
 The height is set by the slice rows, so the outline follows from the slice.
-The floorplan of the top (``make floorplan LEVEL=vbw_top`` at commit 72b6233,
-with the views of the slice above) gives these sizes.
+The floorplan of the top (``make floorplan LEVEL=vbw_top``, run top-route-13,
+with the views of the slice of slice-route-5) gives these sizes.
 
 .. list-table::
    :header-rows: 1
@@ -676,25 +696,27 @@ with the views of the slice above) gives these sizes.
    * - Quantity
      - Value
    * - Core height
-     - 2 x 113.940 slice + 9.990 spine + 2 x 2.700 margin = 243.270 um
+     - 2 x 119.070 slice + 9.990 spine + 2 x 2.700 margin = 253.530 um
    * - Die
-     - 490.86 x 245.43 um, with a 1.08 um core margin, against about
-       470 x 235 um in the plan
+     - 511.38 x 255.69 um, with a 1.08 um core margin, against about
+       470 x 235 um in the plan, since the slice's core is sized for its
+       routed cells
    * - Slice array
-     - 4 x 81.270 slice + 3 x 5.400 channel = 341.280 um
+     - 4 x 84.996 slice + 3 x 6.804 channel = 360.396 um
    * - Columns
-     - 488.70 core width - 341.280 array = 147.420 um
+     - 509.22 core width - 360.396 array = 148.824 um
    * - West column
-     - 24.192 um
+     - 20.034 um
    * - East column
-     - 123.228 um
+     - 128.790 um
 
-The channels between slices are 5.4 um wide in the floorplan and 5.37 to
-5.42 um as placed, because the placer puts each slice on the routing grid of
-its pins. The spine is 37 rows (9.99 um). Both are within the limit of
+The channels between slices are 6.804 um wide in the floorplan, which steps
+the slice columns by whole M5 strap pitches, and 6.78 to 6.83 um as placed,
+because the placer puts each slice on the routing grid of its pins (5.4 um
+and 5.37 to 5.42 um on the smaller slice of top-route-11). The spine is 37 rows (9.99 um). Both are within the limit of
 10 um, and the channels hold only repeaters. The columns divide the spare
-width in proportion to their cell area (478 um2 west and 5,730 um2 east),
-with a floor of 20 um for the west column, which holds the packet registers
+width in proportion to their cell area (475 um2 west and 6,043 um2 east in
+top-route-13), with a floor of 20 um for the west column, which holds the packet registers
 and the clock muxes. The floor applies, and the west column then widens
 until the middle channel is centred on an M5 strap pair, which the M7 pair
 straddles, so that the repeaters in every channel reach both supplies. The
@@ -702,14 +724,15 @@ east column has far more room than the binning logic needs, and the spare
 area takes decap and lets the crossbar spread.
 
 The eight SRAMs (6.08 x 16.8 um) stand in one column 20 um from the east
-edge of the core with their pins to the west, one every 30.41 um (the core
-height over 8), which leaves 13.6 um between them. Spreading them over the
-whole height keeps their 16 mW off one or two bumps. The bank logic sits in
-the 97.1 um between the slice array and the SRAM pins, and each lane's
+edge of the core with their pins to the west, one every 31.69 um (the core
+height over 8), which leaves 14.9 um between them (top-route-13). Spreading
+them over the whole height keeps their 16 mW off one or two bumps. The bank
+logic sits in the 102.7 um between the slice array and the SRAM pins, and each lane's
 output logic sits between its SRAM and its pins.
 
 The two flops of the reset synchronizer sit in the spine, on its axis at
-about x = 319 um. That point leaves the most time to the ports that the
+about x = 332 um (top-route-13; 319 um in the narrower top of top-route-11).
+That point leaves the most time to the ports that the
 synchronized reset gates in the cycle after it leaves the synchronizer:
 ``tri_ready`` at the west edge with 491 ps inside its budget and every
 ``list_valid`` at the east edge with 443 ps. The input from ``core_rst_n``

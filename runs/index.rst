@@ -243,6 +243,17 @@ of the runs that decided something follow the table.
      - 1,607 markers after passes 0 to 10, on M6, M7 and V6 over slice
        columns 2 and 3
      - not measured
+   * - slice-route-5
+     - vbw_slice
+     - rebuilt from synthesis with its core sized for the routed cells, and
+       the placement's repair buffers moved into their regions; whole
+       sign-off run: SIGNOFF PASS
+     - +20.97 (sign-off, SS)
+     - not recorded
+     - +5.13 (sign-off)
+     - 0 (1,359 before the move of the repair buffers)
+     - 0 router markers; DRC and LVS pass
+     - 5,149.2 um2 of cells on 9,576.8 um2 of core, 53.77%
    * - top-place-trial
      - vbw_top
      - placement on a stand-in slice view
@@ -279,4 +290,5 @@ of the runs that decided something follow the table.
    top-route-10
    top-route-11
    top-route-12
+   slice-route-5
    bench-mutants-1

@@ -2,18 +2,18 @@ name,figure,value
 vbw_slice,bench_cycles,6249
 vbw_slice,bench_stamp_rate_pct,106.7
 vbw_slice,bench_unit_stamps_per_cycle,1.11
-vbw_slice,cell_area_um2,5164.92
-vbw_slice,core_area_um2,8712.92
-vbw_slice,die_area_um2,9231.82
+vbw_slice,cell_area_um2,5149.23
+vbw_slice,core_area_um2,9576.79
+vbw_slice,die_area_um2,10120.5
 vbw_slice,excepted_endpoints,0
 vbw_slice,exceptions,2
-vbw_slice,hold_slack_ns,0.004654
+vbw_slice,hold_slack_ns,0.005132
 vbw_slice,period_ns,0.943
-vbw_slice,power_mw,3.36896
-vbw_slice,setup_slack_ns,0.00516
+vbw_slice,power_mw,3.10308
+vbw_slice,setup_slack_ns,0.020967
 vbw_slice,synth_cells,27980
 vbw_slice,timed_endpoints,53179
-vbw_slice,wire_length_um,257218
+vbw_slice,wire_length_um,198454
 vbw_top,bench_cycles,6249
 vbw_top,bench_stamp_rate_pct,106.7
 vbw_top,bench_unit_stamps_per_cycle,1.11

@@ -43,7 +43,8 @@ set ratio [expr {double([$die dy]) / [$die dx]}]
 verdict outline [expr {abs($ratio - $aspect_ratio) <= 0.005 * $aspect_ratio}] \
   [format "die %.3f x %.3f um, height:width %.3f against %.2f" [um [$die dx]] [um [$die dy]] $ratio $aspect_ratio]
 
-# Utilization: the placed cells over the core, from the target up to the growth that repair may add, or, beside
+# Utilization: the placed cells over the core, from the target less the growth that the floorplan leaves for the later
+# stages up to the growth that placement's repair may add, or, beside
 # macros, the cells over the core that the macros leave free, up to the placement density
 set cell_area 0.0
 set tap_area 0.0
@@ -61,10 +62,14 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 if {[info exists utilization]} {
+  # A core sized for the routed design starts that growth below the target
+  set route_growth [expr {[info exists utilization_route_growth] ? $utilization_route_growth : 0.0}]
+  set utilization_start [expr {$utilization / (1.0 + $route_growth)}]
   set utilization_placed [expr {$cell_area / $core_area}]
-  verdict utilization [expr {$utilization_placed >= $utilization - 0.01 && $utilization_placed <= $utilization + $utilization_growth}] \
-    [format "cells %.1f%% of the core (taps %.1f%%), target %.0f%% plus up to %.0f%% of repair" \
-      [expr {100 * $utilization_placed}] [expr {100 * $tap_area / $core_area}] [expr {100 * $utilization}] [expr {100 * $utilization_growth}]]
+  verdict utilization [expr {$utilization_placed >= $utilization_start - 0.01 && $utilization_placed <= $utilization_start + $utilization_growth}] \
+    [format "cells %.1f%% of the core (taps %.1f%%), target %.1f%% (%.0f%% when routed) plus up to %.0f%% of repair" \
+      [expr {100 * $utilization_placed}] [expr {100 * $tap_area / $core_area}] [expr {100 * $utilization_start}] \
+      [expr {100 * $utilization}] [expr {100 * $utilization_growth}]]
 } else {
   set free_area [expr {$core_area - $macro_area}]
   set utilization_placed [expr {($cell_area + $tap_area) / $free_area}]

@@ -27,9 +27,9 @@ file mkdir $out_dir
 set macro_libs [string map [list %C $corner] $macro_libs]
 
 # Set the utilization tolerance, in points of the core
-# The floorplan sizes the slice's core for the scan netlist's cells at 54% (4,668 um2 in 8,644 um2), and placement with
-# 965 repair buffers reached 55%. Allow 3 points each way: twice that growth again for the tree and hold buffers, while
-# a share further below the target means a core sized for another netlist.
+# The floorplan sizes the slice's core for the scan netlist's cells grown by the share that the later stages add, so
+# that the routed cells come to 54% (53.77% in slice-route-5, 59.28% in slice-route-4, whose core was sized for the scan
+# netlist alone). Allow 3 points each way: a share further off means a core sized for another netlist or flow.
 set utilization_tolerance 3.0
 if {[info exists ::env(UTIL_TOLERANCE)] && $::env(UTIL_TOLERANCE) ne ""} {
   set utilization_tolerance $::env(UTIL_TOLERANCE)

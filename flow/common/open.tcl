@@ -68,6 +68,7 @@ proc adopt_new_cells {known} {
     return
   }
   set adopted 0
+  set adopted_cells {}
   foreach pass {1 2 3} {
     foreach inst [$block getInsts] {
       if {[dict exists $known [$inst getName]] || [$inst getGroup] ne "NULL"} {
@@ -89,11 +90,82 @@ proc adopt_new_cells {known} {
       if {[dict size $votes]} {
         set winner [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
         [$block findGroup $winner] addInst $inst
+        lappend adopted_cells $inst
         incr adopted
       }
     }
   }
   puts "Regions: $adopted new cells joined the group of most of their neighbours"
+  if {$adopted} {
+    move_into_regions $adopted_cells
+  }
+}
+
+# Move each cell that lies outside its group's region to the centre of the cells that it connects to, kept inside the
+# region, for the legalizer to finish
+# The global placer puts the cells of its timing-driven repair outside every region, where every row but the narrow
+# gaps between the slice's lane columns lies in a region: all 736 of the slice's went to the 10 um at its west edge.
+# Legalized from there into the middle region, 468 of them piled up in its south-west corner, away from every cell
+# that they connect to, and the global route of that slice did not converge (slice-route-5).
+proc move_into_regions {cells} {
+  # The cells to move, and the box of each one's region
+  set pending {}
+  foreach inst $cells {
+    set region [[$inst getGroup] getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    lassign [$inst getLocation] x y
+    if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} {
+      dict set pending $inst $box
+    }
+  }
+  # Each pass moves the cells that connect to a cell not waiting to move, so that a chain of new buffers follows the
+  # placed cells at its ends
+  set moved 0
+  foreach pass {1 2 3 4} {
+    set done {}
+    dict for {inst box} $pending {
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] ni {SIGNAL CLOCK}} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {$other_inst eq $inst || [dict exists $pending $other_inst]} {
+            continue
+          }
+          lassign [$other_inst getLocation] other_x other_y
+          set sum_x [expr {$sum_x + $other_x}]
+          set sum_y [expr {$sum_y + $other_y}]
+          incr count
+        }
+      }
+      if {!$count} {
+        continue
+      }
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set new_x [expr {min(max(round($sum_x / $count), [$box xMin]), [$box xMax] - $width)}]
+      set new_y [expr {min(max(round($sum_y / $count), [$box yMin]), [$box yMax] - $height)}]
+      lappend done $inst [list $new_x $new_y]
+    }
+    foreach {inst xy} $done {
+      $inst setLocation {*}$xy
+      dict unset pending $inst
+      incr moved
+    }
+    if {![llength $done]} {
+      break
+    }
+  }
+  puts "Regions: $moved cells outside their region moved to the centre of the cells that they connect to,\
+    [dict size $pending] left where they were"
 }
 
 # Time the hold of the inputs that a test mode times but the functional mode does not

@@ -10,8 +10,10 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 
-# Solve (w - 2m)(aspect w - 2m) = cell area / utilization for the die width w
-set core_target [expr {$cell_area / $utilization}]
+# Solve (w - 2m)(aspect w - 2m) = routed cell area / utilization for the die width w, the routed cell area being the
+# scan netlist's grown by the share that the later stages add
+set routed_area [expr {$cell_area * (1.0 + $utilization_route_growth)}]
+set core_target [expr {$routed_area / $utilization}]
 set a $aspect_ratio
 set b [expr {-2.0 * $core_margin * (1.0 + $aspect_ratio)}]
 set c [expr {4.0 * $core_margin * $core_margin - $core_target}]
@@ -22,10 +24,12 @@ set core_width [expr {ceil(($die_width - 2.0 * $core_margin) / $site_width) * $s
 set core_height [expr {ceil(($aspect_ratio * $die_width - 2.0 * $core_margin) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2.0 * $core_margin}]
 set die_height [expr {$core_height + 2.0 * $core_margin}]
-puts [format "Outline: cell area %.1f um2 at %.0f%% needs a core of %.1f um2" $cell_area [expr {100 * $utilization}] $core_target]
+puts [format "Outline: cell area %.1f um2, %.1f um2 when routed, at %.0f%% needs a core of %.1f um2" $cell_area \
+  $routed_area [expr {100 * $utilization}] $core_target]
 puts [format "Outline: die %.3f x %.3f um (height:width %.3f), core %.3f x %.3f um inside a %.2f um margin" \
   $die_width $die_height [expr {$die_height / $die_width}] $core_width $core_height $core_margin]
-puts [format "Outline: utilization %.1f%% of the core" [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
+puts [format "Outline: utilization %.1f%% of the core now, %.1f%% when routed" \
+  [expr {100.0 * $cell_area / ($core_width * $core_height)}] [expr {100.0 * $routed_area / ($core_width * $core_height)}]]
 
 # Create the rows and tracks
 set core_top [expr {$core_margin + $core_height}]

@@ -25,6 +25,11 @@ set floorplan_extra_scripts {regions.tcl}
 set utilization 0.54
 set aspect_ratio 1.4
 set core_margin 1.35
+# The core is sized for the routed design: the clock tree, hold, port and repair buffers and the resizing after the
+# floorplan grew the cell area of slice-route-4 from its scan netlist's 4,703.6 um2 to 5,164.9 um2 (9.8%), which put
+# that slice at 59.28% of its core. The floorplan counts the scan netlist's cells that much larger.
+set utilization_route_growth 0.098
+# Placement may add up to this share of the core above the placed target in repair buffers
 set utilization_growth 0.08
 
 # Spine bus stripes on M6, kept free for the top

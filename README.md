@@ -10,11 +10,15 @@ two levels: `vbw_slice`, hardened once and placed eight times, and `vbw_top`,
 which holds the steering, the binning with eight 32x46 counter SRAMs, the
 memory BIST and the test clocking.
 
-Both levels give SIGNOFF PASS in their whole sign-off runs: the slice in
-run slice-route-4 (+5.16 ps setup, +4.65 ps hold) and the top in run
-top-route-11, after its third ECO pass (+6.19 ps setup at SS, +5.13 ps hold
-at FF, in every mode; 29 checks pass, DRC on the deck's sample of windows).
-The block is not ready for integration yet. Flat timing across the
+Both levels have given SIGNOFF PASS in their whole sign-off runs: the slice
+in run slice-route-5 (+20.97 ps setup, +5.13 ps hold, 53.77% of its core)
+and the top in run top-route-11, after its third ECO pass (+6.19 ps setup at
+SS, +5.13 ps hold at FF, in every mode; 29 checks pass, DRC on the deck's
+sample of windows). That top holds the smaller slice of run slice-route-4,
+whose core had been sized before its clock tree and hold buffers (59.28%);
+the tree now builds the slice of slice-route-5 and a top around it, which
+run top-route-13 is building again from synthesis. The block is not ready
+for integration yet. Flat timing across the
 hierarchy (`make flat_timing`) fails on the top's final (see
 `signoff/pending`, row `flat_timing`); the slices' input pins take the
 steering unit's broadcast bits with up to 1.22 ns of slew, which the
@@ -32,19 +36,19 @@ The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Stamp rate between flushes | at least 100% | 106.7% (1.11 stamps per cycle over the workload) | `signoff run signoff/vbw_top.toml --only bench` |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (run slice-route-4) | `make signoff_slice` |
-| Slice setup at 943 ps, SS, 5% OCV, extracted | WNS at least 0 | +5.16 ps (run slice-route-4) | `make signoff_slice` |
-| Slice hold at SS, TT and FF, every mode | WNS at least 0 | +4.65 ps, every mode | `make signoff_slice` (run slice-route-4) |
-| Slice slew, capacitance and fanout | within Liberty's limits | pass (run slice-route-4) | `make signoff_slice` |
-| Slice routing, DRC and LVS | no violation beyond a stock block's | 0 router markers after the ECO, DRC and LVS pass | `make signoff_slice` (run slice-route-4) |
-| Slice static IR, functional | 0.4% at measured peak | 0.204% VDD, 0.277% VSS at the workload's 3.37 mW | `make signoff_slice` (run slice-route-4) |
-| Slice static IR, staggered shift | 0.5% | 0.422% VDD, 0.391% VSS (routed slice of slice-route-4, gate-level shift activity) | `make shift_ir LEVEL=vbw_slice` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (run slice-route-5) | `make signoff_slice` |
+| Slice setup at 943 ps, SS, 5% OCV, extracted | WNS at least 0 | +20.97 ps (run slice-route-5) | `make signoff_slice` |
+| Slice hold at SS, TT and FF, every mode | WNS at least 0 | +5.13 ps, every mode | `make signoff_slice` (run slice-route-5) |
+| Slice slew, capacitance and fanout | within Liberty's limits | pass (run slice-route-5) | `make signoff_slice` |
+| Slice routing, DRC and LVS | no violation beyond a stock block's | 0 router markers, DRC and LVS pass | `make signoff_slice` (run slice-route-5) |
+| Slice static IR, functional | 0.4% at measured peak | 0.186% VDD, 0.228% VSS at the workload's 3.10 mW | `make signoff_slice` (run slice-route-5) |
+| Slice static IR, staggered shift | 0.5% | 0.139% VDD, 0.154% VSS at 9.79 mW in shift (routed slice of slice-route-5, gate-level shift activity) | `make shift_ir LEVEL=vbw_slice` |
 | Slice cells | about 28,000 | 27,996 after synthesis | `make synth LEVEL=vbw_slice` |
-| Slice utilization | 54% | open: 59.28% routed (run slice-route-4; clock tree, hold and port buffers) | `make layout_figures LEVEL=vbw_slice` |
-| Slice outline | 1.4:1 | 81.27 x 113.94 um | `make floorplan LEVEL=vbw_slice` |
-| Slice final cell area | follows from the outline and the utilization | 5,164.9 um2 in 30,743 instances (taps, fill and decap apart) on a core of 78.52 x 110.97 um, 8,712.9 um2 (run slice-route-4) | `make layout_figures LEVEL=vbw_slice` |
-| SLVT share | at most 28% per level | slice 0.46% (run slice-route-4), top 1.51% (run top-route-11), routed | `make slvt_share LEVEL=...` |
-| Scan chains | every chain shifts and captures | slice 4 x 1,878 (slice-route-4) and top 16 chains (top-route-11) pass shift, capture per phase and shift on the routed netlists | `make scan_sim` |
+| Slice utilization | 54% | 53.77% routed (run slice-route-5; 59.28% in slice-route-4, whose core was sized before its clock tree and hold buffers) | `make layout_figures LEVEL=vbw_slice` |
+| Slice outline | 1.4:1 | 84.996 x 119.070 um (run slice-route-5) | `make floorplan LEVEL=vbw_slice` |
+| Slice final cell area | follows from the outline and the utilization | 5,149.2 um2 in 30,907 instances (taps, fill and decap apart) on a core of 82.296 x 116.370 um, 9,576.8 um2 (run slice-route-5); the floorplan sizes the core for the scan netlist's cells grown by the 9.8% that slice-route-4's later stages added | `make layout_figures LEVEL=vbw_slice` |
+| SLVT share | at most 28% per level | slice 0.94% (run slice-route-5), top 1.51% (run top-route-11), routed | `make slvt_share LEVEL=...` |
+| Scan chains | every chain shifts and captures | slice 4 x 1,878 (slice-route-5) and top 16 chains (top-route-11, with the slice of slice-route-4) pass shift, capture per phase and shift on the routed netlists | `make scan_sim` |
 | Top setup at 943 ps, SS, extracted | WNS at least 0 | +6.19 ps at SS, hold +5.13 ps at FF, every mode, in the whole sign-off after the third ECO pass (run top-route-11); -3.02 ps in top-route-10 | `make signoff_top` |
 | Top clocks | port registers within 47 ps of the mean, clock slew 60 ps | pass, 38 of 38 items; clock slew 55.3 ps (run top-route-11) | `make signoff_top` |
 | Top slew, capacitance and fanout | within Liberty's limits | pass (run top-route-11; 24 pins over the slew limit in top-route-10). The slices' input pins are not judged, since their view sets no limit: 1,516 of them read over 320 ps at SS, which the check fails with the limit on the whole design (run top-route-12) | `make signoff_top` |

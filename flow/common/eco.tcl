@@ -237,15 +237,14 @@ if {$third_pass} {
   # Give the far loads of a net still near its slew limit a buffer beside them
   # repair_design leaves a net whose driver is fast and whose wire is slow: on the slice one scan enable net read
   # 0.34 ns at its far loads with 9 ps at its driver. A buffer at the loads' centre takes their capacitance off the wire.
-  # The cells' own limit is 320 ps, and the step reads the pins within its share of it from a limit on the whole design,
-  # which the SDC does not set. That limit binds the block pins too, whose own is far higher, and OpenSTA has no command
-  # to take it off: the step raises it afterwards to 1 us, which binds no pin. Left at the share, the slew repair after
-  # the step repaired every net against 288 ps (top-route-9: 635 buffers on 359 nets, many of them the broadcast bits to
-  # the slices in the spine, whose detailed route then ended with 502 markers there and the extraction read -438.94 ps);
-  # put back to 320 ps, it still found 316 violations, on the slices' input pins.
+  # The cells' own limit is 320 ps, and the step reads the pins within its share of it from a limit on the whole design.
+  # OpenSTA has no command to take such a limit off, so the step puts back the level's own (design_slew_limit), which is
+  # 1 us, binding no pin, where the level's constraints set none. Left at the share, the slew repair after the step
+  # repaired every net against 288 ps (top-route-9: 635 buffers on 359 nets, many of them the broadcast bits to the
+  # slices in the spine, whose detailed route then ended with 502 markers there and the extraction read -438.94 ps).
   set_max_transition [expr {$eco_far_load_share * [sta::time_sta_ui 320e-12]}] [current_design]
   tee -quiet -variable slew_report {report_check_types -max_slew -violators -format end}
-  set_max_transition [sta::time_sta_ui 1e-6] [current_design]
+  set_max_transition [sta::time_sta_ui $design_slew_limit] [current_design]
   set far_loads {}
   foreach line [split $slew_report "\n"] {
     if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {

@@ -111,11 +111,11 @@ set swap_log [open $report_dir/${eco_output}_swaps.txt w]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
 # 1. Drivers over their share of the slew limit
-# The limit is put on the whole design for the report and taken off again, as in the far-load step of the first two
-# passes; block pins, whose views set no limit, are left out.
+# The limit is put on the whole design for the report and the level's own put back, as in the far-load step of the
+# first two passes; only the level's own cells are swapped.
 set_max_transition [expr {$eco_swap_slew_share * [sta::time_sta_ui 320e-12]}] [current_design]
 tee -quiet -variable swap_slew_report {report_check_types -max_slew -violators -format end}
-set_max_transition [sta::time_sta_ui 1e-6] [current_design]
+set_max_transition [sta::time_sta_ui $design_slew_limit] [current_design]
 set slew_swaps 0
 set slew_drivers {}
 foreach line [split $swap_slew_report "\n"] {

@@ -219,6 +219,9 @@ set hold_margin 8
 set eco_setup_margin 25
 set eco_slew_margin 10
 set eco_far_load_share 0.9
+# The slew limit that the level's constraints put on the whole design, in seconds, which the ECO's steps put back after
+# reading the pins near a share of the cells' 320 ps; 1 us binds no pin.
+set design_slew_limit 1e-6
 set eco_far_load_buffer BUFx4_ASAP7_75t_L
 # The widest spread of such loads (um) that gets one buffer at their centre
 set eco_far_load_span 40.0

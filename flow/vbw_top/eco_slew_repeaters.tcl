@@ -5,8 +5,9 @@
 # of slew at SS in sign-off, with 22 to 32 ps at the driver (top-route-10). A faster driver takes only about 10 ps off
 # such a pin. Each input of the level's cells over eco_repeater_share of the 320 ps limit, on a net whose driver is
 # itself under it, gets a repeater halfway between the driver and the centre of the net's such inputs; the repeater
-# drives those inputs alone. Block pins, whose views set no limit, are left out. The limit is put on the whole design
-# for the report and taken off again, as in the far-load step.
+# drives those inputs alone. Block pins are left out: the placement's and global route's repairs buffer their nets
+# against the limit that the top's constraints set. The limit is put on the whole design for the report and the
+# level's own put back, as in the far-load step.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 if {[[ord::get_db] findMaster $eco_repeater_buffer] eq "NULL"} {
@@ -15,7 +16,7 @@ if {[[ord::get_db] findMaster $eco_repeater_buffer] eq "NULL"} {
 set repeater_limit [expr {$eco_repeater_share * 320.0}]
 set_max_transition $repeater_limit [current_design]
 tee -quiet -variable repeater_report {report_check_types -max_slew -violators -format end}
-set_max_transition [sta::time_sta_ui 1e-6] [current_design]
+set_max_transition [sta::time_sta_ui $design_slew_limit] [current_design]
 
 # The position of a pin's shapes, in um
 proc repeater_pin_xy {pin} {

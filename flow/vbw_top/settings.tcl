@@ -159,7 +159,13 @@ set routing_adjustment 0.10
 # guide uses it.
 set grt_top_layer M8
 set grt_allow_congestion 1
-set grt_congestion_iterations 10
+# With the slew limit on the slices' inputs from placement on, the first route of a tree database with the placement's
+# extra repeaters ended 10 congestion iterations with 48 overflow (32 on M6), all in the spine between x 240 and 256 um,
+# where the sample pins of the slices in the third column meet the sample buses of the first two columns passing to
+# the east column; on the same database it reached none after 14 of at most 40 (study of top-route-13, 11.5 min at four
+# threads, 862,652 um), moving wires to the slices' free M6 stripes. The router stops at the first round without
+# overflow.
+set grt_congestion_iterations 40
 # The repair at global route is followed by an incremental route of the nets that it changed. On the rebuilt top of
 # top-route-5, the whole route again after the repair read -109.9 ps setup, -4.8 ps hold and TNS -784.6 ps, and the
 # incremental route on the same database -19.1 ps, +4.7 ps and -341 ps, without the GRT-0116 and GRT-0229 stops that
@@ -223,6 +229,9 @@ set eco_port_hold_setup_room 60
 set eco_third_pre_scripts {eco_slew_repeaters.tcl}
 set eco_repeater_share 0.9
 set eco_repeater_buffer BUFx4_ASAP7_75t_L
+# The ECO's steps put back the 320 ps limit that the top's port environment sets on the whole design
+# (vbw_top.ports.tcl), after reading the pins near a share of it
+set design_slew_limit 320e-12
 
 # Bumps and drop analysis
 # VDD and VSS bumps each lie on a 50 um array, VSS offset by half a pitch in x and y, fed over their 16 um pads.

@@ -920,10 +920,19 @@ Global routing uses M2 to M6 in the slice and M2 to M7 at the top, with
 clock nets from M4 up. It repairs setup and hold on the routed estimate and
 routes the changed nets again (an incremental route), unless the level sets
 ``grt_repair`` to 0, which leaves repair to the ECO, or ``grt_reroute``, which
-routes every net again after the repair. The top routes incrementally: its
-whole route again after the repair moved the wires that the repair had timed
-(top-route-4), and on the rebuilt top of top-route-5 the incremental route
-read -19.1 ps setup where the whole route read -109.9 ps. Each call of
+routes every net again after the repair. The top routed incrementally until
+top-route-13: its whole route again after the repair moved the wires that the
+repair had timed (top-route-4), and on the rebuilt top of top-route-5 the
+incremental route read -19.1 ps setup where the whole route read -109.9 ps.
+But the incremental route inside the setup repair stopped with GRT-0228 (an
+edge usage below zero) in make's sessions of top-route-6 and top-route-13,
+so the top now routes every net again after its repair (``grt_reroute``).
+Its hold repair runs on the placement's wire estimate
+(``grt_hold_estimate``), since on the global route's it made no step in 48
+minutes on top-route-13. The first route takes up to 40 congestion rounds
+(``grt_congestion_iterations``): with the slew limit on the slices' inputs
+from placement on, 10 left 48 overflow in the spine, and 14 cleared it
+(top-route-13). Each call of
 ``global_route`` sets the router's congestion options anew, so the
 incremental route's calls repeat the level's: allowed congestion
 (``grt_allow_congestion``), the congestion iterations

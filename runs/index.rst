@@ -254,6 +254,18 @@ of the runs that decided something follow the table.
      - 0 (1,359 before the move of the repair buffers)
      - 0 router markers; DRC and LVS pass
      - 5,149.2 um2 of cells on 9,576.8 um2 of core, 53.77%
+   * - top-route-13
+     - vbw_top
+     - rebuilt from synthesis around the slice of slice-route-5, with the
+       slew limit on every pin from placement on, through global routing;
+       make's routing session stopped with GRT-0228, then run by hand with
+       the whole route again after its repair
+     - -259.51 (first global route, SS); routing session again running
+     - not recorded
+     - -104.75 (first global route)
+     - 0 after 14 rounds
+     - not run
+     - die 511.38 x 255.69 um
    * - top-place-trial
      - vbw_top
      - placement on a stand-in slice view
@@ -291,4 +303,5 @@ of the runs that decided something follow the table.
    top-route-11
    top-route-12
    slice-route-5
+   top-route-13
    bench-mutants-1

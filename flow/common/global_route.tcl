@@ -83,6 +83,14 @@ if {$grt_repair} {
   }
   repair_design
   repair_timing -setup -setup_margin $setup_margin
+  # A level with grt_hold_estimate "placement" repairs hold on the placement's wire estimate, since the hold repair on
+  # the global route's had made no step in 48 minutes on the top (top-route-13); the whole route again follows it.
+  if {$grt_hold_estimate eq "placement"} {
+    if {!$grt_reroute} {
+      error "grt_hold_estimate placement needs grt_reroute, which routes the repaired nets again"
+    }
+    estimate_parasitics -placement
+  }
   repair_timing -hold -hold_margin $hold_margin
   adopt_new_cells $known
   detailed_placement -max_displacement $place_max_displacement

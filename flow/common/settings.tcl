@@ -158,6 +158,8 @@ set grt_congestion_iterations 100
 set grt_repair 1
 # Route every net again after the repair at global route, in place of the incremental route
 set grt_reroute 0
+# The wire estimate of the hold repair at global route: global_routing, or placement with grt_reroute
+set grt_hold_estimate global_routing
 set drt_end_iteration 64
 set route_violations_allowed 0
 # Markers that the detailed route leaves go to the ECO, which routes their nets again and must end without any: the

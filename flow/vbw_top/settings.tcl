@@ -166,13 +166,19 @@ set grt_allow_congestion 1
 # threads, 862,652 um), moving wires to the slices' free M6 stripes. The router stops at the first round without
 # overflow.
 set grt_congestion_iterations 40
-# The repair at global route is followed by an incremental route of the nets that it changed. On the rebuilt top of
-# top-route-5, the whole route again after the repair read -109.9 ps setup, -4.8 ps hold and TNS -784.6 ps, and the
-# incremental route on the same database -19.1 ps, +4.7 ps and -341 ps, without the GRT-0116 and GRT-0229 stops that
-# it met on the netlist of top-route-3. The worst tenth of the nets by slack go first in the first route's congestion
-# rounds.
+# The repair at global route is followed by a whole route again, in place of an incremental route of the nets that it
+# changed. On the rebuilt top of top-route-5, the whole route again after the repair read -109.9 ps setup, -4.8 ps hold
+# and TNS -784.6 ps, and the incremental route on the same database -19.1 ps, +4.7 ps and -341 ps, but the incremental
+# route inside the setup repair stopped with GRT-0228 (an edge usage of 65535, below zero) on the rebuilt tops of
+# top-route-6 and top-route-13, and earlier with GRT-0116 and GRT-0229 on the netlist of top-route-3. The worst tenth of
+# the nets by slack go first in the first route's congestion rounds.
 set grt_repair 1
-set grt_reroute 0
+set grt_reroute 1
+# The hold repair on the global route's wire estimate found 1,852 endpoints, -114.52 ps, and made no step in 48 minutes
+# at eight threads on top-route-13 (top-route-6's, with the incremental route, took 30 minutes for 3 buffers), while
+# the clock tree stage's on the placement's estimate had taken -122.97 ps to -17.46 ps with 10 buffers. It runs on the
+# placement's estimate, and the ECO repairs hold on the extracted wires.
+set grt_hold_estimate placement
 set grt_critical_nets 10
 # The port registers are balanced again on the routed clock wires ahead of the repair
 set grt_pre_repair_scripts {grt_port_registers.tcl}

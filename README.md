@@ -52,7 +52,7 @@ The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*
 | Top setup at 943 ps, SS, extracted | WNS at least 0 | +6.19 ps at SS, hold +5.13 ps at FF, every mode, in the whole sign-off after the third ECO pass (run top-route-11); -3.02 ps in top-route-10 | `make signoff_top` |
 | Top clocks | port registers within 47 ps of the mean, clock slew 60 ps | pass, 38 of 38 items; clock slew 55.3 ps (run top-route-11) | `make signoff_top` |
 | Top slew, capacitance and fanout | within Liberty's limits | pass (run top-route-11; 24 pins over the slew limit in top-route-10). The slices' input pins are not judged, since their view sets no limit: 1,516 of them read over 320 ps at SS, which the check fails with the limit on the whole design (run top-route-12) | `make signoff_top` |
-| Top routing | no overflow, no violation | 0 global-route overflow (run top-route-6); routing, LVS and DRC pass after the third ECO pass (run top-route-11) | `make route LEVEL=vbw_top`, `make signoff_top` |
+| Top routing | no overflow, no violation | 0 global-route overflow (run top-route-6; the rebuilt top of top-route-13 none after 14 congestion rounds); routing, LVS and DRC pass after the third ECO pass (run top-route-11) | `make route LEVEL=vbw_top`, `make signoff_top` |
 | Top cells of its own | about 15,000 (specification), at most 45,000 at synthesis | 39,424 after synthesis, of which 976 tie cells, one for each load (run top-route-5) | `make synth LEVEL=vbw_top` |
 | Top final cell area | follows from the outline | 8,072.6 um2 in 51,700 instances (taps, fill, decap and macros apart), 69.91% of the core with the macros (run top-route-11) | `make layout_figures LEVEL=vbw_top` |
 | Static IR, functional, top | 2.0% at measured peak | 1.71% (11.97 mV) at 104.2 mW (run top-route-11) | `make signoff_top` |

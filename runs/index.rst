@@ -260,7 +260,7 @@ of the runs that decided something follow the table.
        slew limit on every pin from placement on, through global routing;
        make's routing session stopped with GRT-0228, then run by hand with
        the whole route again after its repair
-     - -259.51 (first global route, SS); routing session again running
+     - -259.51 (first global route, SS); -168.54 after the repair and the whole route again
      - not recorded
      - -104.75 (first global route)
      - 0 after 14 rounds

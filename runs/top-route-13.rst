@@ -89,8 +89,16 @@ Routing session again, by hand    make's command on make's steps database,
                                   (``u_bist/u_start_sync`` first stage) and
                                   had made no step after 48 min, when the
                                   session was stopped
-Routing session, third time       with the hold repair on the placement's
-                                  estimate: running at this record
+Routing session, third time       by hand as before, with the hold repair on
+                                  the placement's estimate: 3,194 s; setup
+                                  repair as before; hold repair 1,238
+                                  endpoints, -122.83 ps to +8.00 ps by that
+                                  estimate with 281 buffers; whole route
+                                  again 14.2 min, no overflow; after it
+                                  -168.54 ps setup, TNS -14,653 ps, and
+                                  -80.18 ps hold on the global route's
+                                  estimate. ``make -t`` then marked
+                                  ``5_global_route.odb`` as made
 ================================  ===========================================
 
 The stop in the routing session
@@ -122,3 +130,9 @@ to -17.46 ps with 10 buffers in seconds. The top's routing session now
 repairs hold on the placement's estimate (``grt_hold_estimate`` placement),
 which needs the whole route again after it, and the ECO repairs hold on the
 extracted wires.
+
+The whole route again after the repair reads -168.54 ps setup where the
+repair's own estimate had ended at -44.44 ps, as top-route-5's read
+-109.9 ps: the repair timed the changed nets on estimates that the new route
+does not keep. Detailed routing, the ECO passes and sign-off of this top
+have not run; the top's final is still that of top-route-11.

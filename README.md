@@ -17,7 +17,8 @@ SS, +5.13 ps hold at FF, in every mode; 29 checks pass, DRC on the deck's
 sample of windows). That top holds the smaller slice of run slice-route-4,
 whose core had been sized before its clock tree and hold buffers (59.28%);
 the tree now builds the slice of slice-route-5 and a top around it, which
-run top-route-13 is building again from synthesis. The block is not ready
+run top-route-13 has built again from synthesis through global routing
+(-168.54 ps setup on the global route's estimate; not yet routed in detail). The block is not ready
 for integration yet. Flat timing across the
 hierarchy (`make flat_timing`) fails on the top's final (see
 `signoff/pending`, row `flat_timing`); the slices' input pins take the

@@ -18,6 +18,11 @@ unset_case_analysis [get_ports $test_case_ports]
 buffer_ports -inputs -outputs -buffer_cell [lindex $buffer_cell 0]
 set_case_analysis 0 [get_ports $test_case_ports]
 
+# Run the level's steps ahead of the repair
+foreach script $place_pre_repair_scripts {
+  source $level_dir/$script
+}
+
 # Repair slew, capacitance and fanout with the primary flavor, then setup, then legalize
 # Only timing repair after the clock tree may use SLVT, so it stays barred here. The functional
 # case analysis makes the shift enable a constant, which repair skips, so it is lifted meanwhile.

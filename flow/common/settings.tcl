@@ -198,6 +198,8 @@ set place_pad_left 0
 set place_pad_right 0
 set place_max_displacement {500 300}
 set place_repair_sequence {unbuffer,sizeup,swap,buffer}
+# Scripts of the level's own between the port buffers and the repair
+set place_pre_repair_scripts {}
 
 # Clock tree
 set cts_wire_layer M5

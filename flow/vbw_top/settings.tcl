@@ -149,6 +149,11 @@ set test_hold_margin 60
 # Repair buffers on nets that cross the slice array land over the slices, and the nearest rows lie in the channels, up
 # to 40 um across and 110 um along.
 set place_max_displacement {800 450}
+# One repeater in the spine at each slice column on every broadcast bit (place_broadcast_repeaters.tcl says why);
+# the tie cells that drive the packet's reserved bits keep their nets
+set place_pre_repair_scripts {place_broadcast_repeaters.tcl}
+set broadcast_repeater_cell BUFx4_ASAP7_75t_L
+set broadcast_skip_drivers {^TIE}
 
 # Routing: signals on M1 to M7, power alone on M8 and M9
 # The top's own blockages over the slices leave the M6 stripes their tracks, and the global route of top-route-3 had

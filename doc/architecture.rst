@@ -916,6 +916,22 @@ corner in one session. Placement stitches the scan chains, buffers the ports
 and repairs with LVT cells alone. The clock tree stage is described under
 Clock trees.
 
+Between the port buffers and the repair, the top's placement runs its own
+step (``place_broadcast_repeaters.tcl``). Each of the steering unit's 318
+broadcast bits gets one ``BUFx4`` in the spine at every slice column, which
+drives that column's north and south ``tri_data`` pins and the next
+column's repeater, so that the bit takes one track along the spine. The
+buffers that the timing-driven placement had put on those nets are taken
+off first, and the repairs keep off the repeaters and the nets that they
+drive. Left to the repair, a bit reached its slices through a tree of up to
+seven buffers spread over the spine and the slice columns, whose routes
+wandered over both slice rows: on the rebuilt top of top-route-14 the
+whole route after the global routing repair read -481.95 ps setup, with
+367 ps of wire delay on one net of bit 236. With the repeaters the same
+stage read -65.95 ps, the first global route's wire fell from 930,326 um to
+831,293 um, and the worst paths moved to the ``list_ready`` ports
+(top-route-15).
+
 Global routing uses M2 to M6 in the slice and M2 to M7 at the top, with
 clock nets from M4 up. It repairs setup and hold on the routed estimate and
 routes the changed nets again (an incremental route), unless the level sets

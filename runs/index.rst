@@ -266,6 +266,29 @@ of the runs that decided something follow the table.
      - 0 after 14 rounds
      - not run
      - die 511.38 x 255.69 um
+   * - top-route-14
+     - both
+     - both levels built again by make from an empty folder; the slice as
+       in slice-route-5 (SIGNOFF PASS again), the top through detailed
+       routing; its first ECO pass stopped with GRT-0703
+     - -299.66 (first global route, SS); -481.95 after the repair and the
+       whole route again; -566.33 (extracted, before the ECO)
+     - -12,770.02 (extracted)
+     - -72.12 (extracted)
+     - 0
+     - 0 router markers; route check: no short, 784 tile-edge markers
+     - 822,163 um of wire
+   * - top-route-15
+     - vbw_top
+     - broadcast repeaters in the spine from placement on, on the netlist,
+       floorplan and grid of top-route-14
+     - -224.35 (first global route, SS); -65.95 after the repair and the
+       whole route again
+     - -24,513.20 (global route)
+     - -115.06 (first global route); -39.88 after the repair
+     - 0
+     - see the record
+     - 831,293 um on the first global route
    * - top-place-trial
      - vbw_top
      - placement on a stand-in slice view
@@ -304,4 +327,6 @@ of the runs that decided something follow the table.
    top-route-12
    slice-route-5
    top-route-13
+   top-route-14
+   top-route-15
    bench-mutants-1

@@ -11,23 +11,21 @@ which holds the steering, the binning with eight 32x46 counter SRAMs, the
 memory BIST and the test clocking.
 
 Both levels have given SIGNOFF PASS in their whole sign-off runs: the slice
-in run slice-route-5 (+20.97 ps setup, +5.13 ps hold, 53.77% of its core)
-and the top in run top-route-11, after its third ECO pass (+6.19 ps setup at
-SS, +5.13 ps hold at FF, in every mode; 29 checks pass, DRC on the deck's
-sample of windows). That top holds the smaller slice of run slice-route-4,
-whose core had been sized before its clock tree and hold buffers (59.28%);
-the tree now builds the slice of slice-route-5 and a top around it, which
-run top-route-13 has built again from synthesis through global routing
-(-168.54 ps setup on the global route's estimate; not yet routed in detail). The block is not ready
-for integration yet. Flat timing across the
-hierarchy (`make flat_timing`) fails on the top's final (see
-`signoff/pending`, row `flat_timing`); the slices' input pins take the
-steering unit's broadcast bits with up to 1.22 ns of slew, which the
-slice's Liberty view sets no limit for, so sign-off does not judge them
-(row `slice_input_slew`; repeater chains on those nets in the routed spine,
-run top-route-12, left 1,607 route markers and were not kept); and a
-rebuild of the top by make from a clean checkout has not yet reproduced its
-final (row `top_global_route`).
+in run slice-route-5 (+20.97 ps setup, +5.13 ps hold, 53.77% of its core),
+which make built again from an empty folder with the same figures and the
+same verdict in run top-route-14, and the top in run top-route-11, after its
+third ECO pass (+6.19 ps setup at SS, +5.13 ps hold at FF, in every mode; 29
+checks pass, DRC on the deck's sample of windows). That top held the smaller
+slice of run slice-route-4, and its databases were lost with the build
+folder. The tree now builds the slice of slice-route-5 and a top around it
+with the steering unit's broadcast bits on repeaters in the spine (run
+top-route-15), which has reached STATUS_TOP. The block is not ready for
+integration yet. Flat timing across the hierarchy (`make flat_timing`) failed
+on top-route-11's final (see `signoff/pending`, row `flat_timing`), where the
+slices' input pins took the broadcast bits with up to 1.22 ns of slew, which
+the slice's Liberty view sets no limit for (row `slice_input_slew`); and the
+top that make builds from a clean checkout has not yet been signed off (rows
+`top_global_route` and `top_eco_route`).
 The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*): a change to it needs a reason from a report, a review finding or a failing test.
 
 ![vbw_top routed (run top-route-11, after its third ECO pass), M4 to M6: the eight slices in two rows facing the spine, the input column on the west, the binning column and the counter SRAMs on the east](doc/images/vbw_top_routed.png)
@@ -50,10 +48,10 @@ The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*
 | Slice final cell area | follows from the outline and the utilization | 5,149.2 um2 in 30,907 instances (taps, fill and decap apart) on a core of 82.296 x 116.370 um, 9,576.8 um2 (run slice-route-5); the floorplan sizes the core for the scan netlist's cells grown by the 9.8% that slice-route-4's later stages added | `make layout_figures LEVEL=vbw_slice` |
 | SLVT share | at most 28% per level | slice 0.94% (run slice-route-5), top 1.51% (run top-route-11), routed | `make slvt_share LEVEL=...` |
 | Scan chains | every chain shifts and captures | slice 4 x 1,878 (slice-route-5) and top 16 chains (top-route-11, with the slice of slice-route-4) pass shift, capture per phase and shift on the routed netlists | `make scan_sim` |
-| Top setup at 943 ps, SS, extracted | WNS at least 0 | +6.19 ps at SS, hold +5.13 ps at FF, every mode, in the whole sign-off after the third ECO pass (run top-route-11); -3.02 ps in top-route-10 | `make signoff_top` |
+| Top setup at 943 ps, SS, extracted | WNS at least 0 | +6.19 ps at SS, hold +5.13 ps at FF, every mode, in the whole sign-off after the third ECO pass (run top-route-11). The top that the tree builds (run top-route-15, broadcast repeaters) read -96.05 ps setup and -66.37 ps hold on its routed wires before the ECO passes, most of it on the `list_ready` ports | `make signoff_top` |
 | Top clocks | port registers within 47 ps of the mean, clock slew 60 ps | pass, 38 of 38 items; clock slew 55.3 ps (run top-route-11) | `make signoff_top` |
-| Top slew, capacitance and fanout | within Liberty's limits | pass (run top-route-11; 24 pins over the slew limit in top-route-10). The slices' input pins are not judged, since their view sets no limit: 1,516 of them read over 320 ps at SS, which the check fails with the limit on the whole design (run top-route-12) | `make signoff_top` |
-| Top routing | no overflow, no violation | 0 global-route overflow (run top-route-6; the rebuilt top of top-route-13 none after 14 congestion rounds); routing, LVS and DRC pass after the third ECO pass (run top-route-11) | `make route LEVEL=vbw_top`, `make signoff_top` |
+| Top slew, capacitance and fanout | within Liberty's limits | pass (run top-route-11; 24 pins over the slew limit in top-route-10). The slices' input pins are not judged, since their view sets no limit: 1,516 of them read over 320 ps at SS, which the check fails with the limit on the whole design (run top-route-12). With the broadcast repeaters, no `tri_data` pin of the routed top of top-route-15 reads over 320 ps (worst 212 ps) and one input pin does (slice 7's `rst`, 342 ps), before its ECO passes | `make signoff_top` |
+| Top routing | no overflow, no violation | 0 global-route overflow (run top-route-6, and the rebuilt tops of top-route-13 to top-route-15); routing, LVS and DRC pass after the third ECO pass (run top-route-11). The detailed route of top-route-15 left no violation (723,308 um of wire), and its whole-die route check no short | `make route LEVEL=vbw_top`, `make signoff_top` |
 | Top cells of its own | about 15,000 (specification), at most 45,000 at synthesis | 39,424 after synthesis, of which 976 tie cells, one for each load (run top-route-5) | `make synth LEVEL=vbw_top` |
 | Top final cell area | follows from the outline | 8,072.6 um2 in 51,700 instances (taps, fill, decap and macros apart), 69.91% of the core with the macros (run top-route-11) | `make layout_figures LEVEL=vbw_top` |
 | Static IR, functional, top | 2.0% at measured peak | 1.71% (11.97 mV) at 104.2 mW (run top-route-11) | `make signoff_top` |

@@ -281,14 +281,15 @@ of the runs that decided something follow the table.
    * - top-route-15
      - vbw_top
      - broadcast repeaters in the spine from placement on, on the netlist,
-       floorplan and grid of top-route-14
+       floorplan and grid of top-route-14, through detailed routing and the
+       first ECO pass's repairs; that pass's route was stopped unfinished
      - -224.35 (first global route, SS); -65.95 after the repair and the
-       whole route again
-     - -24,513.20 (global route)
-     - -115.06 (first global route); -39.88 after the repair
+       whole route again; -96.05 (extracted, before the ECO)
+     - -4,445.70 (extracted)
+     - -66.37 (extracted)
      - 0
-     - see the record
-     - 831,293 um on the first global route
+     - 0 router markers; route check: no short, 749 tile-edge markers
+     - 723,308 um of wire
    * - top-place-trial
      - vbw_top
      - placement on a stand-in slice view

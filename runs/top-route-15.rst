@@ -87,3 +87,33 @@ The slices' input slews come from a session on each ``5_route.odb`` and its
 extraction at SS (every ``tri_data`` pin of the eight slices, 2,560 in all,
 and every input pin, 2,700). top-route-11's final had 1,516 slice pins over
 320 ps, the worst at 1,220 ps (row ``slice_input_slew``).
+
+First ECO pass
+--------------
+
+The first ECO pass ran past its setup repair, where top-route-14's had
+stopped with GRT-0703 (no broadcast bit's net is open to the repair now).
+On the extracted wires, before its repairs, 180 of the 185 endpoints short
+of setup were ``list_ready`` paths into the lanes' skid entries (-96.05 ps)
+and list registers (-33.60 ps), and the others were ``tri_ready`` from the reset
+synchronizer (-38.22 ps), three from the ``tri_data`` and ``tri_valid``
+ports (-18.67 ps at most) and one lane request register (-0.63 ps).
+
+- The port branch step added one delay buffer and took six out: port
+  registers -25.1 to +31.5 ps from their mean of 788.9 ps at SS and -30.2 to
+  +20.2 ps at FF.
+- The slew repair put 59 buffers on 53 nets, and no net had far loads.
+- The setup repair ended at -25.92 ps by its own timing, on ``tri_ready``,
+  with 48 buffers, 643 cells resized (424 threshold voltage swaps), 29 clones
+  and 93 pin swaps.
+- The hold repair took 334 endpoints to +5.00 ps with 302 buffers, and the
+  port hold step delayed 8 of lane 1's list data pins.
+- 1,278 cells were new or changed, and 2,592 nets went to the router.
+
+Its detailed route stopped three times on a register pin without an access
+point (DRT-1231, scan enable pins of lane registers), each time taking the
+wires off that register's nets and starting again, as the pass allows up to
+four times. The fourth start was still routing when this session ended, and
+it was stopped, so the pass wrote no database. The second and third passes,
+finishing, GDS, sign-off, flat timing and the project's own scripts have
+not run on this top.

@@ -282,7 +282,7 @@ of the runs that decided something follow the table.
      - vbw_top
      - broadcast repeaters in the spine from placement on, on the netlist,
        floorplan and grid of top-route-14, through detailed routing and the
-       first ECO pass's repairs; that pass's route was stopped unfinished
+       first ECO pass's repairs, whose route stopped with DRT-1231
      - -224.35 (first global route, SS); -65.95 after the repair and the
        whole route again; -96.05 (extracted, before the ECO)
      - -4,445.70 (extracted)

@@ -110,10 +110,18 @@ ports (-18.67 ps at most) and one lane request register (-0.63 ps).
   port hold step delayed 8 of lane 1's list data pins.
 - 1,278 cells were new or changed, and 2,592 nets went to the router.
 
-Its detailed route stopped three times on a register pin without an access
-point (DRT-1231, scan enable pins of lane registers), each time taking the
-wires off that register's nets and starting again, as the pass allows up to
-four times. The fourth start was still routing when this session ended, and
-it was stopped, so the pass wrote no database. The second and third passes,
-finishing, GDS, sign-off, flat timing and the project's own scripts have
-not run on this top.
+Its detailed route stopped on a register pin without an access point
+(DRT-1231) at each of its four starts, on scan pins of four lane registers
+(the ``SE`` pins of lane 1's buffer entry ``data_out[39]``, lane 0's receive
+register ``data_out[27]`` and lane 6's buffer entry ``data_out[34]``, then
+the ``SI`` pin of lane 5's ``skid_entry[47]``). The pass takes the wires off
+the blocked register's nets and starts again, up to four times
+(``eco_route_attempts``), and after the fourth it stopped::
+
+  Error: eco.tcl, 424 ECO: detailed routing stopped: DRT-1231
+
+It wrote no database, after 57 minutes. Taking a register's wires off does
+not clear a pin that its neighbours block, and the cells that the pass placed
+around the lanes (302 hold buffers and 48 repair buffers among them) were
+not looked into. The second and third passes, finishing, GDS, sign-off, flat
+timing and the project's own scripts have not run on this top.

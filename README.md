@@ -19,7 +19,7 @@ checks pass, DRC on the deck's sample of windows). That top held the smaller
 slice of run slice-route-4, and its databases were lost with the build
 folder. The tree now builds the slice of slice-route-5 and a top around it
 with the steering unit's broadcast bits on repeaters in the spine (run
-top-route-15), which has been routed in detail with no violation and read -96.05 ps setup on its extracted wires ahead of the ECO passes. The block is not ready for
+top-route-15), which has been routed in detail with no violation and read -96.05 ps setup on its extracted wires, and whose first ECO pass stopped in its detailed route on a register pin without an access point (DRT-1231). The block is not ready for
 integration yet. Flat timing across the hierarchy (`make flat_timing`) failed
 on top-route-11's final (see `signoff/pending`, row `flat_timing`), where the
 slices' input pins took the broadcast bits with up to 1.22 ns of slew, which

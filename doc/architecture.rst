@@ -33,7 +33,7 @@ between the same triangles in every slice. The top holds one credit per free
 queue entry of each slice. A triangle waits in the input register while its
 slice has no credit, and any other packet waits until every slice has one.
 
-The port carries one packet per cycle, while a triangle keeps its slice busy
+The port carries at most one packet per cycle, while a triangle keeps its slice busy
 for ``TILE_STAMPS`` cycles. In steady state the eight slices together
 therefore walk at most ``TILE_STAMPS`` stamps per cycle. All eight walk at
 once only in bursts, from the triangles that each one queued while the

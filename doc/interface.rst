@@ -9,7 +9,8 @@ the testbench and for the reference model.
 
 Every port is sampled and driven on the rising edge of ``core_clk`` in the
 functional modes. A transfer takes place on a rising edge at which both the
-valid and the ready of a port are high.
+valid and the ready of a port are high. Setup may lower ``tri_valid`` or
+change ``tri_data`` before the transfer.
 
 Ports of vbw_top
 ----------------
@@ -57,8 +58,8 @@ dZ/dx          293:270    Depth step per sample in x, modulo 2^24
 dZ/dy          317:294    Depth step per sample in y, modulo 2^24
 =============  =========  ========================================================
 
-The identifier, material, tile and plane fields are read only from
-triangles. A configuration packet carries one field:
+The identifier, material, tile, edge and plane fields are read only from
+triangles, and other packets may carry any value in them. A configuration packet carries one field:
 
 =================  =====  ===========  ==========================================
 Field              Bits   Reset value  Effect
@@ -164,6 +165,11 @@ follows the order in which their samples are counted:
   material and do not meet in one cycle, is free. A verifier must accept any
   interleaving that keeps the two rules above.
 
+The counting cycle is not visible at the ports of ``vbw_top``, where these
+rules show as each lane's increasing offsets and each offset given once.
+Entries that leave two lanes on one edge need not have been counted in one
+cycle.
+
 Samples of different materials never affect each other's offsets. Materials
 that share a counter SRAM (the same ``material[2:0]``) can delay each other,
 and the bank serves them in round-robin order of their lanes, which changes
@@ -180,6 +186,8 @@ frame-end entry. The base of material ``m`` is the sum of the counts of all
 materials below ``m`` in the frame. Base entries of materials with no sample
 are sent too. The frame-end entry has a material of zero. Each lane's base entries follow every sample entry of the
 frame on that lane. The counts then restart from zero for the next frame.
+The next packet can be transferred at the fourth edge after the edge that
+transfers the last frame-end entry.
 
 Overflow
 ~~~~~~~~
@@ -195,9 +203,13 @@ Flow control
 
 While ``list_valid[i]`` is high and ``list_ready[i]`` is low, lane ``i``
 holds its entry unchanged. ``list_ready`` may stay low for any number of
-cycles. A lane that is held back stalls only its own slice's flush and, at a
-frame end, the base entries of every lane, because the pass that computes
-them reads a counter address only while every lane has room for its entry.
+cycles. A lane that is held back stalls its own slice's flush and, once that
+slice's queue is full, the port, and at a frame end the base entries of every
+lane. The port stalls because packets leave it in order, so the next packet
+for that slice waits in the input register and ``tri_ready`` stays low for
+every slice until the lane is ready again. The base entries stall because the
+pass that computes them reads a counter address only while every lane has
+room for its entry.
 No entry is lost or repeated.
 
 Throughput and latency
@@ -206,9 +218,12 @@ Throughput and latency
 With every lane ready, each lane carries one entry per cycle. A visible
 sample becomes a list entry at most 9 cycles after it leaves its slice, when
 no other lane holds a sample of the same counter SRAM. Each slice walks one
-stamp per cycle between flushes. The port takes one packet per cycle, so the
-eight slices together walk at most four stamps per cycle in steady state,
-and all eight walk at once only from their queued triangles.
+stamp per cycle between flushes. The port takes at most one packet per cycle:
+one triangle per cycle while each triangle's slice has a free queue entry,
+while a configuration, flush or frame-end packet waits until every slice has
+one. The eight slices together therefore walk at most four stamps per cycle
+in steady state, and all eight walk at once only from their queued
+triangles.
 
 Reset
 -----
@@ -238,13 +253,24 @@ flops. A rising edge of the synchronized ``bist_start`` requests the BIST.
 The request is held until the unit is idle, which it is when no packet has
 been accepted since the end of reset or since the frame-end entries of the
 last frame were sent on every lane, and the counters are not being cleared.
-A request made while a BIST runs starts a second BIST after the first. A
-reset drops a held request and stops a running BIST, and ``bist_start``
-held high through a reset requests nothing until it falls and rises again.
+Further rises while a request is held add nothing, and any number of rises
+during a BIST request one more, which starts after the first. A reset drops a
+held request and stops a running BIST, and ``bist_start`` held high through a
+reset requests nothing until it falls and rises again. A rise first sampled
+before edge 2 after a reset (numbered as in the section Reset) requests
+nothing either.
 
-The BIST starts five edges after an idle unit sees the request.
-``tri_ready`` falls two edges before the start and stays low until the
-counters have been cleared again. It tests
+Number the edges from edge 0, the first at which an idle unit samples
+``bist_start`` high. ``tri_ready`` is low from edge 5, so the last transfer
+can take place at edge 4. The BIST starts at edge 6, ``bist_done`` rises at
+edge 774, and the first packet can be transferred at edge 811. A packet
+transferred at edge 4 or earlier makes the unit busy again, and the request
+is held until it is idle. A request held through the counter clear starts the
+BIST at edge 36 after a reset, or 35 edges after ``bist_done`` rises, and
+``tri_ready`` stays low until the clear after that BIST.
+
+``tri_ready`` stays low from the start until the counters have been cleared
+again. The BIST tests
 the eight counter SRAMs in parallel with a March C- sequence (up write 0,
 up read 0 write 1, up read 1 write 0, down read 0 write 1, down read 1
 write 0, down read 0) over all 32 words, once with an all-zero background
@@ -253,7 +279,8 @@ and once with a checkerboard background (0x2AAAAAAAAAAA on even words and
 inverse). Each word takes a read cycle and a write cycle, so the BIST takes
 768 cycles from its start to the edge at which ``bist_done`` rises. Then
 ``bist_fail[b]`` is high for each SRAM ``b`` that returned a wrong word.
-Both hold their values until the next BIST starts or a reset. The top then
+Both hold their values until the next BIST starts or a reset, which clears
+both to zero. The top then
 clears the counters, and the first packet can be transferred 37 edges after
 ``bist_done`` rises.
 

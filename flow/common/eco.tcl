@@ -403,7 +403,9 @@ global_connect
 # also takes M8 at no capacity, the ECO's route of top-route-4 left 80 nets on M8.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 # Route the touched nets. A pin that the router finds no access to stops it, even on a net that was not touched:
-# take the wires off that cell's nets too and route again.
+# take the wires off that cell's nets too and route again. If that stops again, take the wires off every signal net
+# and route the whole design on the global route's guides, since on the top four starts that freed one cell each
+# stopped each time on a lane register's scan pin (top-route-15).
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -droute_end_iter $drt_end_iteration -output_drc $report_dir/${eco_output}_drc.rpt -verbose 1} message]
@@ -414,9 +416,14 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= $eco_route_attempts || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $route_log -> blocked]} {
     error "ECO: detailed routing stopped: $message"
   }
-  puts "ECO: no access to a pin of $blocked, routing its nets again"
-  foreach iterm [[$block findInst $blocked] getITerms] {
-    set net [$iterm getNet]
+  if {$attempt == 1} {
+    puts "ECO: no access to a pin of $blocked, routing its nets again"
+    set freed [lmap iterm [[$block findInst $blocked] getITerms] {$iterm getNet}]
+  } else {
+    puts "ECO: no access to a pin of $blocked again, routing every signal net again"
+    set freed [$block getNets]
+  }
+  foreach net $freed {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }

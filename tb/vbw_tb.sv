@@ -109,6 +109,12 @@ module vbw_tb;
   longint measure_cycles;
   longint measure_triangles;
 
+  // Peak load window
+  bit peak_window;
+  longint peak_cycles;
+  longint peak_entries;
+  longint peak_full_lane_cycles;
+
   // Lane logs and rate check
   bit log_enable;
   logic [ENTRY_WIDTH-1:0] log_words[SLICES][$];
@@ -178,7 +184,9 @@ module vbw_tb;
     logic [ENTRY_WIDTH-1:0] word;
     string message;
     bit measured;
+    int lanes_taken;
     cycle++;
+    lanes_taken = 0;
 
     // Track the reset
     if (!core_rst_n) begin
@@ -306,6 +314,7 @@ module vbw_tb;
           fail($sformatf("lane %0d: %s", i, message));
         end
         entries_seen[i]++;
+        lanes_taken++;
         last_progress = cycle;
         if (log_enable) begin
           log_words[i].push_back(word);
@@ -336,6 +345,13 @@ module vbw_tb;
     end
     if (last_packet_kind == KIND_FRAME_END && model.pending_total() == 0) begin
       idle = 1'b1;
+    end
+    if (peak_window) begin
+      peak_cycles++;
+      peak_entries += lanes_taken;
+      if (lanes_taken == SLICES) begin
+        peak_full_lane_cycles++;
+      end
     end
 
     // Discard everything transferred up to the second edge that samples core_rst_n low
@@ -582,6 +598,60 @@ module vbw_tb;
              measure_triangles, measure_cycles, triangles_accepted, cycle);
     $display("FIGURE stamp_rate_pct %.1f", stamp_rate);
     $display("FIGURE unit_stamps_per_cycle %.3f", unit_rate);
+    run_peak_phase();
+  endtask
+
+  // Peak triangle: the top six depth bits fall from the first triangle of a tile to the second, so that both pass,
+  // and toggle all six. The x slope steps the low 18 bits of a stamp's first sample between 0x15555 and 0x2aaa9, so
+  // that they alternate between adjacent bits from stamp to stamp. The identifier alternates from triangle to triangle.
+  function automatic packet_t peak_triangle(int s, int tile_number, int t);
+    return triangle(slice_tile(s, tile_number), 8'(BANKS * (tile_number % RAM_WORDS) + s),
+                    (t == 0) ? 32'haaaaaaaa : 32'h55555555, open_edge(), open_edge(), open_edge(),
+                    {(t == 0) ? 6'd42 : 6'd21, 18'h15555}, 24'h005555, 24'h0);
+  endfunction
+
+  // Queue two triangles of a tile in every slice, which fill its queue while it flushes the tile before
+  task automatic send_peak_tile(int tile_number);
+    for (int t = 0; t < 2; t++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        send(peak_triangle(s, tile_number, t));
+      end
+    end
+  endtask
+
+  // Peak load: all eight slices walk fully covered stamps from their queues, then all eight flush a full tile onto
+  // their lanes, while the port queues the next tile. The first tile is walked before the first flush is sent, so
+  // that the flush reaches every slice idle and the slices run in step from then on.
+  task automatic run_peak_phase();
+    int rounds;
+    real start_ns;
+    real end_ns;
+    rounds = 8;
+    send(config_packet(DEPTH_LESS));
+    send_peak_tile(0);
+    wait_sent();
+    wait_cycles(20);
+    start_ns = $realtime;
+    peak_cycles = 0;
+    peak_entries = 0;
+    peak_full_lane_cycles = 0;
+    peak_window = 1'b1;
+    for (int k = 1; k <= rounds; k++) begin
+      send(flush_packet());
+      send_peak_tile(k);
+    end
+    send(flush_packet());
+    wait_drained();
+    peak_window = 1'b0;
+    end_ns = $realtime;
+    $display("peak: %0d tiles of 8 x 2 full triangles and %0d flushes in %0d cycles, %0d entries, all eight lanes busy in %0d cycles",
+             rounds, rounds + 1, peak_cycles, peak_entries, peak_full_lane_cycles);
+    $display("FIGURE peak_start_ns %.3f", start_ns);
+    $display("FIGURE peak_end_ns %.3f", end_ns);
+    $display("FIGURE peak_stamps_per_cycle %.3f", real'(rounds * SLICES * 2 * TILE_STAMPS) / peak_cycles);
+    $display("FIGURE peak_lane_entries_per_cycle %.3f", real'(peak_entries) / peak_cycles);
+    send(frame_end_packet());
+    wait_drained();
   endtask
 
   // Random triangle for a tile, with depths drawn from a narrow set so that equal depths occur
@@ -1388,6 +1458,7 @@ module vbw_tb;
     last_packet_kind = KIND_FRAME_END;
     measure_cycles = 0;
     measure_triangles = 0;
+    peak_window = 1'b0;
     log_enable = 1'b0;
     rate_check = 1'b0;
     bist_done_seen = 1'b0;

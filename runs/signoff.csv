@@ -1,5 +1,9 @@
 name,figure,value
-vbw_slice,bench_cycles,6249
+vbw_slice,bench_cycles,7042
+vbw_slice,bench_peak_end_ns,6580.15
+vbw_slice,bench_peak_lane_entries_per_cycle,6.573
+vbw_slice,bench_peak_stamps_per_cycle,0.73
+vbw_slice,bench_peak_start_ns,5918.41
 vbw_slice,bench_stamp_rate_pct,106.7
 vbw_slice,bench_unit_stamps_per_cycle,1.11
 vbw_slice,cell_area_um2,5149.23
@@ -9,7 +13,7 @@ vbw_slice,excepted_endpoints,0
 vbw_slice,exceptions,2
 vbw_slice,hold_slack_ns,0.005132
 vbw_slice,period_ns,0.943
-vbw_slice,power_mw,3.10308
+vbw_slice,power_mw,2.99547
 vbw_slice,setup_slack_ns,0.020967
 vbw_slice,synth_cells,27980
 vbw_slice,timed_endpoints,53179

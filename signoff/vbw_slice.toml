@@ -7,6 +7,12 @@ synth = "build/vbw_slice/1_synth.v"
 odb = "build/vbw_slice/6_final.odb"
 gds = "build/vbw_slice/6_final.gds"
 
+# Power and static IR at the peak load: the workload run's peak phase, in which slice 0 walks with the seven others
+# and flushes with them
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vbw_slice.func.sdc"]

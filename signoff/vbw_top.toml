@@ -1,5 +1,6 @@
 # Top sign-off configuration
-include = "signoff/vbw_top.limits.toml"
+# The bump feed points that the top's grid stage writes, committed with that generator
+include = ["signoff/vbw_top.limits.toml", "signoff/vbw_top.bumps.toml"]
 design = "design.json"
 
 # The test controller drives the four phase clocks from one source: a quarter period apart in shift, and from a common
@@ -14,6 +15,16 @@ top_build = "build/vbw_top"
 synth = "$top_build/1_synth.v"
 odb = "$top_build/6_final.odb"
 gds = "$top_build/6_final.gds"
+
+# Power and static IR at the peak load: the workload run's peak phase, fed at the bumps
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
+# The committed bump feed points equal the ones that the grid stage writes
+[[rebuilt]]
+committed = "signoff/vbw_top.bumps.toml"
+built = "$top_build/bumps.toml"
 
 [[mode]]
 name = "func"

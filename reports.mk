@@ -188,3 +188,44 @@ flat_timing_fails: $(FLAT_INPUTS)
 	@grep "^FLAT_TIMING func slow FAIL: .*setup slack -" $(FLAT_FAULT_DIR)/squeeze.log \
 	  || { grep -v 1212 $(FLAT_FAULT_DIR)/squeeze.log | tail -20; echo "[flat_timing_fails] FAILED, no setup verdict"; exit 1; }
 	@echo "[flat_timing_fails] done, all three faults were rejected"
+
+# The level's abstract and Liberty views read back against its final netlist: the same ports in each, and the same
+# worst slack from each input group and to each output group within 10 ps, one corner a session for each side
+VIEWS_CHECK_DIR ?= $(LEVEL_REPORTS)/views_check
+VIEWS_CHECK_CORNERS := slow fast typical
+.PHONY: check_views check_views_fails
+
+check_views:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@status=0; \
+	for corner in $(VIEWS_CHECK_CORNERS); do \
+	  for side in netlist view; do \
+	    echo "[$(LEVEL)] check_views: $$side, $$corner corner"; \
+	    LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) CORNER=$$corner VIEW_SIDE=$$side VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) \
+	      $(REPORT_STA) scripts/check_views.tcl > $(VIEWS_CHECK_DIR)/$${side}_$$corner.log 2>&1 || status=1; \
+	    grep "^VIEWS" $(VIEWS_CHECK_DIR)/$${side}_$$corner.log \
+	      || { tail -20 $(VIEWS_CHECK_DIR)/$${side}_$$corner.log; echo "[$(LEVEL)] check_views: no verdict"; status=1; }; \
+	  done; \
+	  cat $(VIEWS_CHECK_DIR)/views_$$corner.txt 2>/dev/null; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "CHECK_VIEWS PASS"; else echo "CHECK_VIEWS FAIL"; fi; \
+	exit $$status
+
+# The read-back must reject an abstract that lost a pin
+VIEWS_FAULT_DIR := $(LEVEL_REPORTS)/views_fault
+
+check_views_fails:
+	@rm -rf $(VIEWS_FAULT_DIR) && mkdir -p $(VIEWS_FAULT_DIR)/views
+	@cp $(BUILD_DIR)/views/$(LEVEL)_slow.lib $(VIEWS_FAULT_DIR)/views/
+	@awk '/^  PIN / && !done { skip = 1; done = 1 } !skip { print } skip && /^  END / { skip = 0 }' \
+	  $(BUILD_DIR)/views/$(LEVEL).lef > $(VIEWS_FAULT_DIR)/views/$(LEVEL).lef
+	@echo "[$(LEVEL)] check_views_fails: the abstract without its first pin"
+	@LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) CORNER=slow VIEW_SIDE=netlist VIEWS_CHECK_DIR=$(VIEWS_FAULT_DIR) \
+	  $(REPORT_STA) scripts/check_views.tcl > $(VIEWS_FAULT_DIR)/netlist_slow.log 2>&1 \
+	  || { tail -20 $(VIEWS_FAULT_DIR)/netlist_slow.log; echo "[$(LEVEL)] check_views_fails: FAILED, the netlist side did not run"; exit 1; }
+	@if LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) CORNER=slow VIEW_SIDE=view VIEWS_DIR=$(VIEWS_FAULT_DIR)/views \
+	  VIEWS_CHECK_DIR=$(VIEWS_FAULT_DIR) $(REPORT_STA) scripts/check_views.tcl > $(VIEWS_FAULT_DIR)/view_slow.log 2>&1; then \
+	  echo "[$(LEVEL)] check_views_fails: FAILED, the abstract without a pin passed"; exit 1; fi
+	@grep "^VIEWS view slow FAIL: abstract pins differ" $(VIEWS_FAULT_DIR)/view_slow.log \
+	  || { tail -20 $(VIEWS_FAULT_DIR)/view_slow.log; echo "[$(LEVEL)] check_views_fails: FAILED, no pin failure"; exit 1; }
+	@echo "[$(LEVEL)] check_views_fails: done, the abstract without a pin was rejected"

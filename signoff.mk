@@ -17,7 +17,7 @@ signoff:
 # The slice first, since the top reads its views and GDS
 signoff_build:
 	$(MAKE) gds views LEVEL=vbw_slice BUILD_DIR=build/vbw_slice
-	$(MAKE) gds LEVEL=vbw_top BUILD_DIR=build/vbw_top
+	$(MAKE) gds views LEVEL=vbw_top BUILD_DIR=build/vbw_top
 
 signoff_slice:
 	signoff run signoff/vbw_slice.toml $(SIGNOFF_RECORD)
@@ -35,10 +35,10 @@ own_checks:
 	exit $$status
 
 own_slice:
-	$(MAKE) -k slvt_share layout_figures shift_ir LEVEL=vbw_slice BUILD_DIR=build/vbw_slice
+	$(MAKE) -k slvt_share layout_figures shift_ir check_views LEVEL=vbw_slice BUILD_DIR=build/vbw_slice
 
 own_top:
-	$(MAKE) -k slvt_share layout_figures shift_ir LEVEL=vbw_top BUILD_DIR=build/vbw_top
+	$(MAKE) -k slvt_share layout_figures shift_ir check_views LEVEL=vbw_top BUILD_DIR=build/vbw_top
 
 # The reports of paths across the slice boundary are left out (FLAT_BOUNDARY=0): on the routed top they had not ended
 # after 45 minutes in one session (top-route-7), and each session's worst slack covers those paths

@@ -812,7 +812,18 @@ the limit is divided into 2.5% for the top and 0.5% for a slice. Since the drop
 scales with the power, the limits at the measured peak power are 2.0%
 (12.6 mV) for the top and 0.4% (2.5 mV) for the slice. A slice's own grid is
 short and dense, so it needs little of the limit. Each SRAM counts 2 mW, an
-estimate, since its model carries no power. In staggered shift at 200 MHz,
+estimate, since its model carries no power.
+
+Sign-off takes the functional power from the peak phase of the testbench's
+workload run, whose start and end the run prints. In each round of that
+phase all eight slices walk two fully covered triangles from their queues,
+eight cycles with every slice writing a stamp, and then flush their tiles
+onto all eight lanes for 64 cycles while the port queues the next tile. The
+depth slope makes the low depth bits of each stamp's first sample alternate
+between adjacent bits from stamp to stamp, and the identifiers alternate
+from triangle to triangle. The slice's figure is that of slice 0 in this
+phase. The top is fed at the points of its two bump arrays that the grid
+stage writes (``signoff/vbw_top.bumps.toml``), as the shift figure is. In staggered shift at 200 MHz,
 the flow's shift IR check holds the drop to the top's and the slice's shares
 of the limit at the power of the simulated shift.
 

@@ -196,8 +196,8 @@ Views
 Each level is built by make into its own folder under ``build/``, named
 after the level. Build the slice first, since the top reads its views and
 its layout: ``make gds views LEVEL=vbw_slice`` and then
-``make gds LEVEL=vbw_top``, which is what ``make signoff`` runs. You take
-the following from ``build/vbw_top/``.
+``make gds views LEVEL=vbw_top``, which is what ``make signoff`` runs. You
+take the following from ``build/vbw_top/``.
 
 .. list-table::
    :header-rows: 1
@@ -223,22 +223,26 @@ the following from ``build/vbw_top/``.
    * - Abstract and timing
      - ``views``
      - ``views/vbw_top.lef``, ``views/vbw_top_slow.lib``, ``_fast.lib`` and
-       ``_typical.lib``, not yet written for the top (see below)
+       ``_typical.lib``
 
 The counter SRAMs' cells are empty in the layout, because the kit's view of
 ``fakeregfile_32x46`` has no layout, so your layout checks must treat them
 as black boxes.
 
 ``make views`` writes the abstract and one Liberty view per corner from the
-final database and its SPEF, each corner in a session of its own. The
-Liberty views carry the clock as built, without source latency, and are
-written without a driving cell, derate or uncertainty, so you add your own
-as for any cell. The slice's views are written this way and read by the
-top. The repository does not yet hold the top's views constraints
-(``constraints/vbw_top.views.sdc``), and the abstract script knows only the
-slice's pin edge, so ``make views LEVEL=vbw_top`` stops without writing the
-top's abstract and Liberty views. Until they exist, time the block from its
-netlist and SPEF with the constraints below.
+final database and its SPEF, each corner in a session of its own, with the
+constraints of ``constraints/LEVEL.views.sdc``. The Liberty views carry the
+clock as built, without source latency, as clock tree paths, and are written
+without a driving cell, derate or uncertainty, so you add your own as for
+any cell and propagate the clock to read the block's insertion delay. The
+abstract of the top keeps the obstructions that the writer draws, since its
+pins lie on several edges. ``make check_views LEVEL=...`` reads the views
+back: the abstract and each Liberty view must have the final netlist's
+ports, and the worst setup and hold slack from each input bus and to each
+output bus must equal the netlist's within 10 ps at each corner, with the
+clock ideal at the port and propagated inside. The top's clock insertion
+delay, which you balance the chip's tree against, is given in the section
+Clocks.
 
 The constraints are in the repository, one file per mode. Each reads
 ``vbw_top.ports.tcl`` for the drivers, loads and derates of the ports.

@@ -76,7 +76,7 @@ runs.
 | `make ci` | The test command: design, bench, coverage and mutant checks at both levels, the binning, BIST and route marker unit tests, the slice flow through placement with its floorplan rules, the top's synthesis, and the early sign-off runs |
 | `make gds LEVEL=vbw_slice` | Synthesis, floorplan, power grid, placement, clock tree, routing, ECO, final database and GDS of the slice |
 | `make views LEVEL=vbw_slice` | The slice's abstract LEF and Liberty views for the top, one corner a session |
-| `make gds LEVEL=vbw_top` | The same for the top, with the slice's views and GDS |
+| `make gds views LEVEL=vbw_top` | The same for the top, with the slice's views and GDS, and the top's hand-off views |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each with `--record`, then the project's own scripts |
 | `make test-binning` | The binning unit test |
 | `make test-bist` | The BIST unit test: every March C- write and read, the length and the result with stuck SRAM bits; `make test-bist-fails` runs it on a copy whose even write data bits are inverted and expects it to fail |
@@ -98,6 +98,7 @@ a fault and expects it to fail.
 | `make shift_ir LEVEL=...` | Static IR in staggered shift at 200 MHz from the scan simulation's activity | `make shift_ir_fails` |
 | `make flat_timing` | Flat timing of the top with every slice copy's parasitics, every mode, SS and FF; `FLAT_BOUNDARY=0` leaves out the reports of paths across the slice boundary, which did not end in 45 minutes on the routed top | `make flat_timing_fails` |
 | `make check_floorplan` | The placed design against the floorplan and scan targets | `make check_floorplan_fails` |
+| `make check_views LEVEL=...` | The level's abstract and Liberty views against its final netlist: the same ports, and the worst setup and hold slack of each port bus within 10 ps of the netlist's at SS, FF and TT | `make check_views_fails` |
 
 ## Documents
 

@@ -189,8 +189,9 @@ flat_timing_fails: $(FLAT_INPUTS)
 	  || { grep -v 1212 $(FLAT_FAULT_DIR)/squeeze.log | tail -20; echo "[flat_timing_fails] FAILED, no setup verdict"; exit 1; }
 	@echo "[flat_timing_fails] done, all three faults were rejected"
 
-# The level's abstract and Liberty views read back against its final netlist: the same ports in each, and the same
-# worst slack from each input group and to each output group within 10 ps, one corner a session for each side
+# The level's abstract and Liberty views read back against the database that they were written from (VIEWS_SOURCE):
+# the same ports in each, and the same worst slack from each input group and to each output group within 10 ps, one
+# corner a session for each side
 VIEWS_CHECK_DIR ?= $(LEVEL_REPORTS)/views_check
 VIEWS_CHECK_CORNERS := slow fast typical
 .PHONY: check_views check_views_fails
@@ -201,8 +202,9 @@ check_views:
 	for corner in $(VIEWS_CHECK_CORNERS); do \
 	  for side in netlist view; do \
 	    echo "[$(LEVEL)] check_views: $$side, $$corner corner"; \
+	    tool="$(REPORT_OPENROAD)"; [ $$side = view ] && tool="$(REPORT_STA)"; \
 	    LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) CORNER=$$corner VIEW_SIDE=$$side VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) \
-	      $(REPORT_STA) scripts/check_views.tcl > $(VIEWS_CHECK_DIR)/$${side}_$$corner.log 2>&1 || status=1; \
+	      $$tool scripts/check_views.tcl > $(VIEWS_CHECK_DIR)/$${side}_$$corner.log 2>&1 || status=1; \
 	    grep "^VIEWS" $(VIEWS_CHECK_DIR)/$${side}_$$corner.log \
 	      || { tail -20 $(VIEWS_CHECK_DIR)/$${side}_$$corner.log; echo "[$(LEVEL)] check_views: no verdict"; status=1; }; \
 	  done; \
@@ -221,7 +223,7 @@ check_views_fails:
 	  $(BUILD_DIR)/views/$(LEVEL).lef > $(VIEWS_FAULT_DIR)/views/$(LEVEL).lef
 	@echo "[$(LEVEL)] check_views_fails: the abstract without its first pin"
 	@LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) CORNER=slow VIEW_SIDE=netlist VIEWS_CHECK_DIR=$(VIEWS_FAULT_DIR) \
-	  $(REPORT_STA) scripts/check_views.tcl > $(VIEWS_FAULT_DIR)/netlist_slow.log 2>&1 \
+	  $(REPORT_OPENROAD) scripts/check_views.tcl > $(VIEWS_FAULT_DIR)/netlist_slow.log 2>&1 \
 	  || { tail -20 $(VIEWS_FAULT_DIR)/netlist_slow.log; echo "[$(LEVEL)] check_views_fails: FAILED, the netlist side did not run"; exit 1; }
 	@if LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) CORNER=slow VIEW_SIDE=view VIEWS_DIR=$(VIEWS_FAULT_DIR)/views \
 	  VIEWS_CHECK_DIR=$(VIEWS_FAULT_DIR) $(REPORT_STA) scripts/check_views.tcl > $(VIEWS_FAULT_DIR)/view_slow.log 2>&1; then \

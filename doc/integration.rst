@@ -237,10 +237,11 @@ without a driving cell, derate or uncertainty, so you add your own as for
 any cell and propagate the clock to read the block's insertion delay. The
 abstract of the top keeps the obstructions that the writer draws, since its
 pins lie on several edges. ``make check_views LEVEL=...`` reads the views
-back: the abstract and each Liberty view must have the final netlist's
-ports, and the worst setup and hold slack from each input bus and to each
-output bus must equal the netlist's within 10 ps at each corner, with the
-clock ideal at the port and propagated inside. The top's clock insertion
+back: the abstract and each Liberty view must have the ports of the database
+that they were written from, and the worst setup and hold slack from each
+input bus and to each output bus must equal that database's, timed with its
+SPEF, within 10 ps at each corner, with the clock ideal at the port and
+propagated inside. The top's clock insertion
 delay, which you balance the chip's tree against, is given in the section
 Clocks.
 

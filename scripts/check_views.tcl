@@ -5,9 +5,10 @@ set side $::env(VIEW_SIDE)
 set out_dir $::env(VIEWS_CHECK_DIR)
 set lef_file $views_dir/$design.lef
 set lib_file $views_dir/${design}_$corner.lib
-set netlist $build_dir/6_final.v
-set spef $build_dir/6_final.spef
+set database $build_dir/$views_source.odb
+set spef $build_dir/$views_source.spef
 set tolerance_ps 10.0
+set supplies {VDD VSS}
 file mkdir $out_dir
 
 proc fail {message} {
@@ -16,7 +17,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach file [list $lef_file $lib_file $netlist $spef] {
+foreach file [list $lef_file $lib_file $database $spef] {
   if {![file exists $file]} {
     fail "missing $file"
   }
@@ -62,7 +63,7 @@ proc port_groups {} {
   }
   set result {}
   foreach group [lsort [dict keys $groups]] {
-    if {$group in {core_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3}} {
+    if {$group in {core_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3 VDD VSS}} {
       continue
     }
     lappend result $group [dict get $groups $group] [dict get $directions $group]
@@ -85,15 +86,16 @@ foreach lib [concat $libs($corner) [string map [list %C $corner] $macro_libs]] {
 }
 
 if {$side eq "netlist"} {
-  # The final netlist with its parasitics and the clock tree propagated
-  read_verilog $netlist
-  link_design $design
+  # The database that the views were written from, with its parasitics and the clock tree propagated
+  read_db $database
   read_spef $spef
   constrain
   set_propagated_clock [get_clocks core_clk]
   set channel [open $out_dir/netlist_ports_$corner.txt w]
   foreach port [get_ports *] {
-    puts $channel "[get_full_name $port] [get_property $port direction]"
+    if {[get_full_name $port] ni $supplies} {
+      puts $channel "[get_full_name $port] [get_property $port direction]"
+    }
   }
   close $channel
   set rows [port_slacks [port_groups]]
@@ -132,7 +134,6 @@ while {[gets $channel line] >= 0} {
   }
 }
 close $channel
-set supplies {VDD VSS}
 foreach name [dict keys $lef_pins] {
   if {$name in $supplies} {
     dict unset lef_pins $name

@@ -37,6 +37,14 @@ south-west corner close to them. Behind the muxes, the flow levels the four
 groups' trees and the slices' trees to one mean arrival, as the section
 Clock trees of the *Architecture* page describes.
 
+The insertion delay of ``core_clk`` from its pin to the top's registers is
+750.6 ps on average at SS (590.6 to 802.2 ps) and 452.5 ps at FF (361.4 to
+482.2 ps) on the routed top of run top-route-16 before its ECO passes, with
+wire parasitics estimated from placement (``make layout_figures
+LEVEL=vbw_top``). On its extracted wires, after the first ECO pass's port
+branch step, the port registers' mean is 734.5 ps at SS and 452.0 ps at FF.
+Balance the chip's tree against the port registers' mean.
+
 Phase clocks
 ~~~~~~~~~~~~
 
@@ -241,9 +249,12 @@ back: the abstract and each Liberty view must have the ports of the database
 that they were written from, and the worst setup and hold slack from each
 input bus and to each output bus must equal that database's, timed with its
 SPEF, within 10 ps at each corner, with the clock ideal at the port and
-propagated inside. The top's clock insertion
-delay, which you balance the chip's tree against, is given in the section
-Clocks.
+propagated inside. The input arcs agree exactly. The writer gives each
+output one arc with its latest clock-to-output delay, so the views read the
+early paths of an output as late as its latest one: up to 409 ps later than
+the gates on ``tri_ready`` and 253 ps on ``list_valid`` (top), and up to
+15 ps on the slice's outputs. Time hold at the block's outputs from its
+netlist and SPEF, not from the Liberty views.
 
 The constraints are in the repository, one file per mode. Each reads
 ``vbw_top.ports.tcl`` for the drivers, loads and derates of the ports.
@@ -293,8 +304,9 @@ so that two straps of each net lie under every bump pad.
      - The SRAM column of the east edge midway between a ``VDD`` and a
        ``VSS`` bump column, the arrays centred on the block's height
    * - Bumps over the block
-     - 50 ``VDD`` and 36 ``VSS`` on the outline below (``make pdn
-       LEVEL=vbw_top``, commit 72b6233)
+     - 50 ``VDD`` and 40 ``VSS`` on the outline below, fed as 400 and 320
+       points (``signoff/vbw_top.bumps.toml``, which ``make pdn
+       LEVEL=vbw_top`` writes)
    * - Static drop within the block
      - 2.0% at the top and 0.4% in a slice, at the measured peak power
    * - Counter SRAMs

@@ -290,6 +290,21 @@ of the runs that decided something follow the table.
      - 0
      - 0 router markers; route check: no short, 749 tile-edge markers
      - 723,308 um of wire
+   * - top-route-16
+     - both
+     - both levels built again by make from an empty folder (the slice as
+       in slice-route-5), power and IR at the workload's peak phase, the
+       top fed at its bumps; the top through detailed routing and its first
+       ECO pass
+     - -63.02 after the repair and the whole route again; -57.65
+       (extracted, before the ECO)
+     - -331.53 (after the whole route again)
+     - -92.57 (extracted)
+     - 0
+     - 0 router markers; route check: no short
+     - 723,887 um of wire; top IR at the peak (study on the routed
+       database): 3.51% VSS with the sign-off's SRAM power, 0.977% with
+       2 mW per SRAM
    * - top-place-trial
      - vbw_top
      - placement on a stand-in slice view
@@ -330,4 +345,5 @@ of the runs that decided something follow the table.
    top-route-13
    top-route-14
    top-route-15
+   top-route-16
    bench-mutants-1

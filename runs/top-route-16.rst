@@ -109,7 +109,10 @@ at SS), put 75 buffers on 70 nets for slew, and ended its setup repair at
 hold repair took 337 endpoints to +5.12 ps with 147 buffers, and the port
 hold step added 15. Its detailed route stopped once on DRT-1231, on the
 ``SE`` pin of lane 1's buffer entry ``data_out[65]``, and started again
-with that register's nets freed.
+with that register's nets freed. That start left 98 violations after its
+ten iterations, which the second pass routes again, and the pass wrote its
+database after 3,561 s. The step that routes every signal net after a
+second stop was not needed.
 
 Static IR of the top at the peak phase
 --------------------------------------
@@ -158,7 +161,6 @@ outputs from the netlist.
 Not done
 --------
 
-The first ECO pass was still routing when the session's records were
-written. The second and third ECO passes, finishing, GDS, the top's whole
+The second and third ECO passes, finishing, GDS, the top's whole
 sign-off, its shift IR, flat timing, scan_sim_top and bist_netlist have not
 run on this top, and its views are not yet written from a final database.

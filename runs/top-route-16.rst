@@ -158,9 +158,25 @@ read its outputs 6 to 15.36 ps late in the same way. This stands in row
 ``views_check``, and the integration notes tell you to time hold at the
 outputs from the netlist.
 
+Second ECO pass
+---------------
+
+The second ECO pass timed the first pass's extraction at -50.79 ps setup
+and +1.15 ps hold, so the first pass's estimate (-14.25 ps) did not hold.
+It added a buffer at the ``core_clk`` port and resized the four scan clock
+port buffers, split 36 nets of 32 loads or more with 122 buffers,
+and ended its setup repair at -11.90 ps by its own timing (``tri_ready``
+again) and its hold repair at +5.04 ps. Its detailed route stopped on
+DRT-1231 twice: on the ``SE`` pin of lane 7's offset entry
+``data_out[5]``, and, after that register's nets were freed, on the
+``SE`` pin of ``u_control.clearing_reg``. The pass then took the wires off
+every signal net and routed the whole top again on the global route's
+guides, and that route was still running when the session ended, so it
+left no database.
+
 Not done
 --------
 
-The second and third ECO passes, finishing, GDS, the top's whole
+The third ECO pass, finishing, GDS, the top's whole
 sign-off, its shift IR, flat timing, scan_sim_top and bist_netlist have not
 run on this top, and its views are not yet written from a final database.

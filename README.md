@@ -19,7 +19,9 @@ over the whole workload and IR fed along its M9 straps; its databases were
 lost with the build folder. The top that the tree builds, with the steering
 unit's broadcast bits on repeaters in the spine, was routed in detail with
 no violation in run top-route-16 and read -57.65 ps setup and -92.57 ps
-hold on its extracted wires before its ECO passes, which have not all run.
+hold on its extracted wires before its ECO passes. Its second ECO pass,
+after two stops on register pins without access points, was routing the
+whole top again when the session ended, so it has no database yet.
 It has not been signed off, and the block is not ready for integration.
 Open items, each in `signoff/pending`:
 
@@ -58,7 +60,7 @@ The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*
 | Slice final cell area | follows from the outline and the utilization | 5,149.2 um2 in 30,907 instances (taps, fill and decap apart) on a core of 82.296 x 116.370 um, 9,576.8 um2 (run slice-route-5); the floorplan sizes the core for the scan netlist's cells grown by the 9.8% that slice-route-4's later stages added | `make layout_figures LEVEL=vbw_slice` |
 | SLVT share | at most 28% per level | slice 0.94% (run slice-route-5), top 1.51% (run top-route-11), routed | `make slvt_share LEVEL=...` |
 | Scan chains | every chain shifts and captures | slice 4 x 1,878 (slice-route-5) and top 16 chains (top-route-11, with the slice of slice-route-4) pass shift, capture per phase and shift on the routed netlists | `make scan_sim` |
-| Top setup at 943 ps, SS, extracted | WNS at least 0 | +6.19 ps at SS, hold +5.13 ps at FF, every mode, in the whole sign-off after the third ECO pass (run top-route-11). The top that the tree builds (broadcast repeaters) read -57.65 ps setup and -92.57 ps hold on its routed wires before the ECO passes in run top-route-16 (-96.05 ps and -66.37 ps in top-route-15, most of it on the `list_ready` ports), and its first ECO pass's repair reached -14.25 ps by its own estimate | `make signoff_top` |
+| Top setup at 943 ps, SS, extracted | WNS at least 0 | +6.19 ps at SS, hold +5.13 ps at FF, every mode, in the whole sign-off after the third ECO pass (run top-route-11). The top that the tree builds (broadcast repeaters) read -57.65 ps setup and -92.57 ps hold on its routed wires before the ECO passes in run top-route-16 (-96.05 ps and -66.37 ps in top-route-15, most of it on the `list_ready` ports), and its first ECO pass's repair reached -14.25 ps by its own estimate, which that pass's extraction read as -50.79 ps | `make signoff_top` |
 | Top clocks | port registers within 47 ps of the mean, clock slew 60 ps | pass, 38 of 38 items; clock slew 55.3 ps (run top-route-11) | `make signoff_top` |
 | Top slew, capacitance and fanout | within Liberty's limits | pass (run top-route-11; 24 pins over the slew limit in top-route-10). The slices' input pins are not judged, since their view sets no limit: 1,516 of them read over 320 ps at SS, which the check fails with the limit on the whole design (run top-route-12). With the broadcast repeaters, no `tri_data` pin of the routed top of top-route-15 reads over 320 ps (worst 212 ps) and one input pin does (slice 7's `rst`, 342 ps), before its ECO passes | `make signoff_top` |
 | Top routing | no overflow, no violation | 0 global-route overflow (run top-route-6, and the rebuilt tops of top-route-13 to top-route-15); routing, LVS and DRC pass after the third ECO pass (run top-route-11). The detailed route of top-route-15 left no violation (723,308 um of wire), and its whole-die route check no short | `make route LEVEL=vbw_top`, `make signoff_top` |

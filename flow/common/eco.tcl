@@ -338,7 +338,39 @@ foreach inst [$block getInsts] {
   }
 }
 adopt_new_cells $known
-detailed_placement -max_displacement $place_max_displacement
+# Keep eco_cell_padding sites free on each side of every cell that the repairs added or changed, so that none of them
+# abuts a routed cell: on the top, the detailed routes of the ECO passes stopped on scan pins of registers beside the
+# passes' new cells that had no access point left (DRT-1231; top-route-15 and top-route-16). A level without the
+# setting pads nothing.
+set padded 0
+if {[info exists eco_cell_padding] && $eco_cell_padding > 0} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    dpl::set_padding_inst $inst $eco_cell_padding $eco_cell_padding
+    incr padded
+  }
+}
+puts "ECO: $padded new or changed cells keep [expr {$padded ? $eco_cell_padding : 0}] sites free on each side"
+proc eco_clear_padding {block} {
+  dpl::set_padding_global 0 0
+  foreach inst [$block getInsts] {
+    dpl::set_padding_inst $inst 0 0
+  }
+}
+# The padding can leave a cell no legal site within the displacement limit (DPL-0017, as in a trial on the slice's
+# clock tree database with every 50th cell padded in its narrow lane regions); the cells are then legalized unpadded.
+if {$padded && [catch {detailed_placement -max_displacement $place_max_displacement} message]} {
+  puts "ECO: the padded cells found no legal sites ($message); legalizing them without padding"
+  eco_clear_padding $block
+  set padded 0
+}
+if {$padded} {
+  eco_clear_padding $block
+} else {
+  detailed_placement -max_displacement $place_max_displacement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -403,9 +435,11 @@ global_connect
 # also takes M8 at no capacity, the ECO's route of top-route-4 left 80 nets on M8.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 # Route the touched nets. A pin that the router finds no access to stops it, even on a net that was not touched:
-# take the wires off that cell's nets too and route again. If that stops again, take the wires off every signal net
-# and route the whole design on the global route's guides, since on the top four starts that freed one cell each
-# stopped each time on a lane register's scan pin (top-route-15).
+# take the wires off that cell's nets too and route again, up to the second last of eco_route_attempts starts. The
+# last start takes the wires off every signal net and routes the whole design on the global route's guides, since on
+# the top four starts that freed one cell each stopped each time on a lane register's scan pin (top-route-15). In
+# top-route-16, freeing one cell's nets let the first pass's route go on, and the second pass stopped on a second cell
+# after freeing the first.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -droute_end_iter $drt_end_iteration -output_drc $report_dir/${eco_output}_drc.rpt -verbose 1} message]
@@ -416,7 +450,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= $eco_route_attempts || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $route_log -> blocked]} {
     error "ECO: detailed routing stopped: $message"
   }
-  if {$attempt == 1} {
+  if {$attempt < $eco_route_attempts - 1} {
     puts "ECO: no access to a pin of $blocked, routing its nets again"
     set freed [lmap iterm [[$block findInst $blocked] getITerms] {$iterm getNet}]
   } else {

@@ -204,6 +204,8 @@ set eco_reroute 0
 # threads). The second pass repairs on the extraction of the first, which read -53.17 ps setup where the first's
 # estimate had +19.27 ps (top-route-8), and routes the nets on the whole-die check's markers again.
 set eco_second_pass 1
+# Sites kept free on each side of the cells that an ECO pass adds or changes, while it legalizes them (eco.tcl says why)
+set eco_cell_padding 1
 # Port register branches on the extracted wires, ahead of the repair: the trunk balance levelled the branches at the
 # slow corner on estimated wires, and on the routed top of top-route-6 the west taps' port registers lay up to 56.2 ps
 # early at FF and group 2's east trunk up to 71.7 ps late at SS against a window of 47.15 ps (sign-off, top-route-7).

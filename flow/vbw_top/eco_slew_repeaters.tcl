@@ -30,6 +30,7 @@ proc repeater_pin_xy {pin} {
 
 set repeater_loads {}
 set repeater_drivers {}
+set repeater_kept 0
 foreach line [split $repeater_report "\n"] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
     continue
@@ -43,6 +44,13 @@ foreach line [split $repeater_report "\n"] {
     continue
   }
   set net [get_nets -of_objects $pin]
+  # The broadcast repeaters and their nets are kept from every repair (place_broadcast_repeaters.tcl), and the buffer
+  # insertion refuses them: in top-route-17 the third pass stopped on a repeater's input (RSZ-3017)
+  if {[[sta::sta_to_db_inst $cell] isDoNotTouch] || [[sta::sta_to_db_net $net] isDoNotTouch]} {
+    puts "ECO: repeater: [get_full_name $pin] on a kept broadcast net, left as it is"
+    incr repeater_kept
+    continue
+  }
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $driver] != 1 || [get_property $driver slew_max] > $repeater_limit} {
     puts "ECO: repeater: [get_full_name $pin] left to the driver swaps"
@@ -71,4 +79,4 @@ dict for {net_name pins} $repeater_loads {
   puts [format "ECO: repeater: %s, %d loads up to %.1f ps, at (%.2f, %.2f)" $net_name [llength $pins] $worst $x $y]
 }
 incr eco_pre_changes $repeater_count
-puts "ECO: repeater: $repeater_count repeaters"
+puts "ECO: repeater: $repeater_count repeaters; $repeater_kept inputs on kept broadcast nets left as they are"

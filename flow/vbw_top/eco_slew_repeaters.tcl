@@ -31,6 +31,7 @@ proc repeater_pin_xy {pin} {
 set repeater_loads {}
 set repeater_drivers {}
 set repeater_kept 0
+set repeater_critical 0
 foreach line [split $repeater_report "\n"] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
     continue
@@ -49,6 +50,14 @@ foreach line [split $repeater_report "\n"] {
   if {[[sta::sta_to_db_inst $cell] isDoNotTouch] || [[sta::sta_to_db_net $net] isDoNotTouch]} {
     puts "ECO: repeater: [get_full_name $pin] on a kept broadcast net, left as it is"
     incr repeater_kept
+    continue
+  }
+  # A load within the cells' limit whose setup slack is under eco_repeater_setup_room keeps its wire: a repeater at
+  # the wire's midpoint adds its own delay, and on the routed top of top-route-17 one on tri_ready's wire (298.6 ps at
+  # its far input) took that path from -27.30 ps to -65.37 ps at SS
+  if {[get_property $pin slew_max] <= 320.0 && [get_property $pin slack_max] < $eco_repeater_setup_room} {
+    puts [format "ECO: repeater: %s keeps its wire, with %.1f ps of setup slack" [get_full_name $pin] [get_property $pin slack_max]]
+    incr repeater_critical
     continue
   }
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -79,4 +88,4 @@ dict for {net_name pins} $repeater_loads {
   puts [format "ECO: repeater: %s, %d loads up to %.1f ps, at (%.2f, %.2f)" $net_name [llength $pins] $worst $x $y]
 }
 incr eco_pre_changes $repeater_count
-puts "ECO: repeater: $repeater_count repeaters; $repeater_kept inputs on kept broadcast nets left as they are"
+puts "ECO: repeater: $repeater_count repeaters; $repeater_kept inputs on kept broadcast nets and $repeater_critical on paths without setup room left as they are"

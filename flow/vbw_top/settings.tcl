@@ -242,6 +242,8 @@ set eco_port_hold_setup_room 60
 set eco_third_pre_scripts {eco_slew_repeaters.tcl}
 set eco_repeater_share 0.9
 set eco_repeater_buffer BUFx4_ASAP7_75t_L
+# Inputs within the cells' slew limit on paths with less setup slack than this (ps) get no repeater
+set eco_repeater_setup_room 50
 # The ECO's steps put back the 320 ps limit that the top's port environment sets on the whole design
 # (vbw_top.ports.tcl), after reading the pins near a share of it
 set design_slew_limit 320e-12

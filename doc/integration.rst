@@ -251,9 +251,10 @@ input bus and to each output bus must equal that database's, timed with its
 SPEF, within 10 ps at each corner, with the clock ideal at the port and
 propagated inside. The input arcs agree exactly. The writer gives each
 output one arc with its latest clock-to-output delay, so the views read the
-early paths of an output as late as its latest one: up to 409 ps later than
-the gates on ``tri_ready`` and 253 ps on ``list_valid`` (top), and up to
-15 ps on the slice's outputs. Time hold at the block's outputs from its
+early paths of an output as late as its latest one: on the views of the
+top's final of run top-route-17, 363 ps later than the gates on
+``tri_ready`` and 202 ps on ``list_valid`` at SS, and up to 15 ps on the
+slice's outputs. Time hold at the block's outputs from its
 netlist and SPEF, not from the Liberty views.
 
 The constraints are in the repository, one file per mode. Each reads

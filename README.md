@@ -12,16 +12,19 @@ memory BIST and the test clocking.
 
 The slice signs off: SIGNOFF PASS in run slice-route-5 (+20.97 ps setup,
 +5.13 ps hold, 53.77% of its core), which make built again from an empty
-folder with the same figures in run top-route-16, where its power and IR
-were judged at the workload's peak phase. The top gave SIGNOFF PASS in run
-top-route-11 (+6.19 ps setup at SS, +5.13 ps hold at FF), with power taken
-over the whole workload and IR fed along its M9 straps; its databases were
-lost with the build folder. The top that the tree builds, with the steering
-unit's broadcast bits on repeaters in the spine, was routed in detail with
-no violation in run top-route-16 and read -57.65 ps setup and -92.57 ps
-hold on its extracted wires before its ECO passes. Its second ECO pass,
-after two stops on register pins without access points, was routing the
-whole top again when the session ended, so it has no database yet.
+folder with the same figures in runs top-route-16 and top-route-17, where
+its power and IR were judged at the workload's peak phase. The top gave
+SIGNOFF PASS in run top-route-11 (+6.19 ps setup at SS, +5.13 ps hold at
+FF), with power taken over the whole workload and IR fed along its M9
+straps; its databases were lost with the build folder. The top that the
+tree builds, with the steering unit's broadcast bits on repeaters in the
+spine, was built by make from an empty folder to its final database and
+GDS in run top-route-17, through three ECO passes, the last of which
+routed with no violation. Timed by sign-off's timing checks alone (a
+partial run), that final misses setup by 27.24 ps at SS on `tri_ready`,
+the reset synchronizer's path to the west edge, and hold by up to 38.42 ps
+on one test port path into slice 6 in shift and capture, and 9 pins
+exceed the slew limit. The whole sign-off has not run on it.
 It has not been signed off, and the block is not ready for integration.
 Open items, each in `signoff/pending`:
 
@@ -29,9 +32,15 @@ Open items, each in `signoff/pending`:
   (3.51% VSS) with the SRAM power that sign-off counts, 7.83 mW per SRAM,
   and meets it (0.977% VSS, 1.354% VDD) with the 2 mW per SRAM that the
   requirements set (row `vbw_top:ir`).
+- The top's final of top-route-17 misses setup on `tri_ready` (-27.24 ps)
+  and hold on a test port path into slice 6 (-38.42 ps at FF) and from
+  `scan_en` (-4.43 ps), in sign-off's timing checks (row `vbw_top:slack`),
+  and has 9 pins over the 320 ps slew limit, most of them inputs of
+  broadcast repeaters (row `vbw_top:electrical`).
 - The Liberty views give each output its latest clock-to-output delay for
-  early paths too, up to 409 ps late on the top's `tri_ready` (row
-  `views_check`), so hold at the outputs must be timed from the netlist.
+  early paths too, up to 363 ps late on the top's `tri_ready` in the views
+  of top-route-17's final (row `views_check`), so hold at the outputs must
+  be timed from the netlist.
 - Flat timing across the hierarchy failed on top-route-11's final (rows
   `flat_timing` and `slice_input_slew`), and the top's flow from a clean
   checkout has not yet reached sign-off (rows `top_global_route` and
@@ -39,7 +48,7 @@ Open items, each in `signoff/pending`:
 
 The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*): a change to it needs a reason from a report, a review finding or a failing test.
 
-![vbw_top routed (run top-route-11, after its third ECO pass), M4 to M6: the eight slices in two rows facing the spine, the input column on the west, the binning column and the counter SRAMs on the east](doc/images/vbw_top_routed.png)
+![vbw_top routed (run top-route-17, its final database after the third ECO pass, `make layout_image LEVEL=vbw_top`), M4 to M6: the eight slices in two rows facing the spine, the input column on the west, the binning column and the counter SRAMs on the east](doc/images/vbw_top_routed.png)
 
 ## Targets and results
 
@@ -47,28 +56,28 @@ The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*
 |---|---|---|---|
 | Stamp rate between flushes | at least 100% | 106.7% (1.11 stamps per cycle over the workload) | `signoff run signoff/vbw_top.toml --only bench` |
 | Peak functional load, for power and IR | all eight slices writing full stamps in every cycle of the write phases, alternating with flushes on all eight lanes | the workload run's peak phase: eight rounds of eight cycles with all eight slices writing and 64 cycles with all eight lanes busy, 0.730 stamps and 6.57 lane entries per cycle over its 701 cycles | `signoff run signoff/vbw_slice.toml --only bench` |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (run slice-route-5, and again in run top-route-16 on the same layout built by make from an empty folder, with power on the peak phase) | `make signoff_slice` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (run slice-route-5, and again in runs top-route-16 and top-route-17 on the same layout built by make from an empty folder, with power on the peak phase) | `make signoff_slice` |
 | Slice setup at 943 ps, SS, 5% OCV, extracted | WNS at least 0 | +20.97 ps (run slice-route-5) | `make signoff_slice` |
 | Slice hold at SS, TT and FF, every mode | WNS at least 0 | +5.13 ps, every mode | `make signoff_slice` (run slice-route-5) |
 | Slice slew, capacitance and fanout | within Liberty's limits | pass (run slice-route-5) | `make signoff_slice` |
 | Slice routing, DRC and LVS | no violation beyond a stock block's | 0 router markers, DRC and LVS pass | `make signoff_slice` (run slice-route-5) |
-| Slice static IR, functional | 0.4% at measured peak | 0.186% VDD, 0.226% VSS at 2.995 mW in the workload run's peak phase, both at leaf clock buffers (run top-route-16) | `make signoff_slice` |
-| Slice static IR, staggered shift | 0.5% | 0.139% VDD, 0.154% VSS at 9.79 mW in shift (routed slice of slice-route-5, built again in top-route-16, gate-level shift activity) | `make shift_ir LEVEL=vbw_slice` |
+| Slice static IR, functional | 0.4% at measured peak | 0.186% VDD, 0.226% VSS at 2.995 mW in the workload run's peak phase, both at leaf clock buffers (runs top-route-16 and top-route-17) | `make signoff_slice` |
+| Slice static IR, staggered shift | 0.5% | 0.139% VDD, 0.154% VSS at 9.79 mW in shift (routed slice of slice-route-5, built again in top-route-16 and top-route-17, gate-level shift activity) | `make shift_ir LEVEL=vbw_slice` |
 | Slice cells | about 28,000 | 27,996 after synthesis | `make synth LEVEL=vbw_slice` |
 | Slice utilization | 54% | 53.77% routed (run slice-route-5; 59.28% in slice-route-4, whose core was sized before its clock tree and hold buffers) | `make layout_figures LEVEL=vbw_slice` |
 | Slice outline | 1.4:1 | 84.996 x 119.070 um (run slice-route-5) | `make floorplan LEVEL=vbw_slice` |
 | Slice final cell area | follows from the outline and the utilization | 5,149.2 um2 in 30,907 instances (taps, fill and decap apart) on a core of 82.296 x 116.370 um, 9,576.8 um2 (run slice-route-5); the floorplan sizes the core for the scan netlist's cells grown by the 9.8% that slice-route-4's later stages added | `make layout_figures LEVEL=vbw_slice` |
 | SLVT share | at most 28% per level | slice 0.94% (run slice-route-5), top 1.51% (run top-route-11), routed | `make slvt_share LEVEL=...` |
 | Scan chains | every chain shifts and captures | slice 4 x 1,878 (slice-route-5) and top 16 chains (top-route-11, with the slice of slice-route-4) pass shift, capture per phase and shift on the routed netlists | `make scan_sim` |
-| Top setup at 943 ps, SS, extracted | WNS at least 0 | +6.19 ps at SS, hold +5.13 ps at FF, every mode, in the whole sign-off after the third ECO pass (run top-route-11). The top that the tree builds (broadcast repeaters) read -57.65 ps setup and -92.57 ps hold on its routed wires before the ECO passes in run top-route-16 (-96.05 ps and -66.37 ps in top-route-15, most of it on the `list_ready` ports), and its first ECO pass's repair reached -14.25 ps by its own estimate, which that pass's extraction read as -50.79 ps | `make signoff_top` |
+| Top setup at 943 ps, SS, extracted | WNS at least 0 | not met by the top that the tree builds: -27.35 ps at SS on `tri_ready` alone, the reset synchronizer's path to the west edge, in the finishing's extraction of run top-route-17's final database (every other endpoint +7.11 ps or more, hold +3.55 ps); sign-off's timing checks on that final (`signoff run signoff/vbw_top.toml --only parasitics,slack,corners,clocks,electrical`) read -27.24 ps on `tri_ready` in func and bist at SS, and hold -38.42 ps at FF from `scan_in[12]` into slice 6's `scan_in[0]` in shift and capture and -4.43 ps at SS from `scan_en` in capture (10 endpoints). The top of top-route-11, without the broadcast repeaters, read +6.19 ps at SS and +5.13 ps hold at FF in its whole sign-off | `make signoff_top` |
 | Top clocks | port registers within 47 ps of the mean, clock slew 60 ps | pass, 38 of 38 items; clock slew 55.3 ps (run top-route-11) | `make signoff_top` |
 | Top slew, capacitance and fanout | within Liberty's limits | pass (run top-route-11; 24 pins over the slew limit in top-route-10). The slices' input pins are not judged, since their view sets no limit: 1,516 of them read over 320 ps at SS, which the check fails with the limit on the whole design (run top-route-12). With the broadcast repeaters, no `tri_data` pin of the routed top of top-route-15 reads over 320 ps (worst 212 ps) and one input pin does (slice 7's `rst`, 342 ps), before its ECO passes | `make signoff_top` |
-| Top routing | no overflow, no violation | 0 global-route overflow (run top-route-6, and the rebuilt tops of top-route-13 to top-route-15); routing, LVS and DRC pass after the third ECO pass (run top-route-11). The detailed route of top-route-15 left no violation (723,308 um of wire), and its whole-die route check no short | `make route LEVEL=vbw_top`, `make signoff_top` |
+| Top routing | no overflow, no violation | 0 global-route overflow (run top-route-6, and the rebuilt tops of top-route-13 to top-route-15); routing, LVS and DRC pass after the third ECO pass (run top-route-11). The detailed route of top-route-15 left no violation (723,308 um of wire), and its whole-die route check no short ; in top-route-17, from an empty folder, the detailed route left no violation (721,996 um), its route check no marker, and the last of its three ECO passes no violation (727,339 um, 588,780 vias) | `make route LEVEL=vbw_top`, `make signoff_top` |
 | Top cells of its own | about 15,000 (specification), at most 45,000 at synthesis | 39,424 after synthesis, of which 976 tie cells, one for each load (run top-route-5) | `make synth LEVEL=vbw_top` |
 | Top final cell area | follows from the outline | 8,072.6 um2 in 51,700 instances (taps, fill, decap and macros apart), 69.91% of the core with the macros (run top-route-11) | `make layout_figures LEVEL=vbw_top` |
 | Static IR, functional, top | 2.0% at measured peak | not met as configured: 2.27% VDD, 3.51% VSS at the SRAMs at 104.8 mW in the workload's peak phase, fed at the 720 bump points, of which 62.6 mW in the SRAMs (7.83 mW each: the kit's Liberty gives 5.83 mW and the locked `power.macro_mw` adds 2.0). With 2 mW per SRAM, as the requirements set: 1.354% VDD, 0.977% VSS at 58.2 mW. Both on the routed top of top-route-16 before its ECO passes (row `vbw_top:ir`). Fed along every M9 strap over the whole workload, top-route-11 read 1.71% at 104.2 mW | `signoff run signoff/vbw_top.toml --only power,ir` |
 | Static IR, staggered shift, top | 2.5% | 0.917% VDD, 0.663% VSS at 111.6 mW in shift (routed top of top-route-11, gate-level shift activity) | `make shift_ir LEVEL=vbw_top` |
-| Hand-off views | LEF and Liberty of both levels, built by `make signoff` | both levels' views built (the top's from its routed database in top-route-16) and read back with their ports equal to the gates'; inputs and setup agree exactly, output hold does not, since each output has only its latest arc (up to 409 ps late on `tri_ready`, 15.36 ps on the slice; row `views_check`) | `make views check_views LEVEL=...` |
+| Hand-off views | LEF and Liberty of both levels, built by `make signoff` | both levels' views built (the top's from its final database in top-route-17) and read back with their 1,156 ports equal to the gates'; inputs and setup agree exactly, output hold does not, since each output has only its latest arc (up to 363.02 ps late on `tri_ready`, 15.36 ps on the slice; row `views_check`) | `make views check_views LEVEL=...` |
 | Mutants caught | 26 of 30 and 14 of 20 | pass at both levels | `make test` |
 | Coverage, lines and branches | 90% | pass at both levels | `make test` |
 

@@ -186,10 +186,13 @@ run, so no verdict)::
         fail hold/shift/FF: -0.038422 ns (at least 0), scan_in[12] to slice[6].u_slice/scan_in[0]; 1 of 22729 endpoints miss
         fail hold/capture/SS: -0.004427 ns (at least 0), scan_en to u_steering/group[1].broadcast_bits[109]_reg/SE; 10 of 30913 endpoints miss
 
-The same setup miss is in bist, and the ``scan_in[12]`` hold miss in
-capture and at TT (-23.17 ps). The clocks check had not reported when the
-session ended. These stand in rows ``vbw_top:slack`` and
-``vbw_top:electrical``.
+  FAIL  clocks       34 of 38 items passed, 969 s
+        fail slew/func/TT: 71.324 ps (at most 60), u_binning/g_bank[0].u_bank.u_held.data_out[0]_reg/CLK; 4 of 9929 pins over
+
+The same setup miss is in bist, the ``scan_in[12]`` hold miss is in
+capture and at TT (-23.17 ps) too, and the clock slew miss is in every
+mode at TT. These stand in rows ``vbw_top:slack``, ``vbw_top:electrical``
+and ``vbw_top:clocks``.
 
 ``make views check_views LEVEL=vbw_top`` wrote the top's abstract and its
 three Liberty views from the final and read them back: 1,156 ports in

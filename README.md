@@ -23,8 +23,9 @@ GDS in run top-route-17, through three ECO passes, the last of which
 routed with no violation. Timed by sign-off's timing checks alone (a
 partial run), that final misses setup by 27.24 ps at SS on `tri_ready`,
 the reset synchronizer's path to the west edge, and hold by up to 38.42 ps
-on one test port path into slice 6 in shift and capture, and 9 pins
-exceed the slew limit. The whole sign-off has not run on it.
+on one test port path into slice 6 in shift and capture; 9 pins
+exceed the slew limit and 4 clock pins the clock slew limit. The whole
+sign-off has not run on it.
 It has not been signed off, and the block is not ready for integration.
 Open items, each in `signoff/pending`:
 
@@ -35,8 +36,9 @@ Open items, each in `signoff/pending`:
 - The top's final of top-route-17 misses setup on `tri_ready` (-27.24 ps)
   and hold on a test port path into slice 6 (-38.42 ps at FF) and from
   `scan_en` (-4.43 ps), in sign-off's timing checks (row `vbw_top:slack`),
-  and has 9 pins over the 320 ps slew limit, most of them inputs of
-  broadcast repeaters (row `vbw_top:electrical`).
+  has 9 pins over the 320 ps slew limit, most of them inputs of
+  broadcast repeaters (row `vbw_top:electrical`), and 4 register clock
+  pins at 71.3 ps of clock slew at TT against 60 ps (row `vbw_top:clocks`).
 - The Liberty views give each output its latest clock-to-output delay for
   early paths too, up to 363 ps late on the top's `tri_ready` in the views
   of top-route-17's final (row `views_check`), so hold at the outputs must

@@ -7,6 +7,8 @@ SHIFT_ACTIVITY ?= vcd
 # Latest database and shift VCD of a level, unless SHIFT_ODB_<level> or SHIFT_VCD_<level> names another
 shift_odb = $(or $(SHIFT_ODB_$(1)),build/$(1)/6_final.odb)
 shift_vcd = $(or $(SHIFT_VCD_$(1)),build/scan_sim/$(1)_shift.vcd)
+# Sign-off's parasitics of the level (the script's default), unless SHIFT_SPEF_<level> names others
+shift_spef = $(SHIFT_SPEF_$(1))
 
 # Run the analysis of one level, print its progress and keep its exit status
 # $(1) level, $(2) folder of the run, $(3) more settings, $(4) not empty to go on after a failure
@@ -15,7 +17,8 @@ define shift_ir_run
 	@echo "[$(1)] $(2): started"
 	@start=$$SECONDS; \
 	env LEVEL=$(1) BUILD_DIR=build/$(1) CORNER=typical CORNERS= SHIFT_IR_DIR=$(SHIFT_IR_DIR)/$(2) \
-	  SHIFT_ODB=$(call shift_odb,$(1)) SHIFT_VCD=$(call shift_vcd,$(1)) SHIFT_VCD_SCOPE='$(SHIFT_VCD_SCOPE_$(1))' \
+	  SHIFT_ODB=$(call shift_odb,$(1)) SHIFT_VCD=$(call shift_vcd,$(1)) SHIFT_SPEF=$(call shift_spef,$(1)) \
+	  SHIFT_VCD_SCOPE='$(SHIFT_VCD_SCOPE_$(1))' \
 	  SHIFT_ACTIVITY=$(SHIFT_ACTIVITY) $(3) \
 	  $(OPENROAD) scripts/shift_ir.tcl 2>&1 | tee $(SHIFT_IR_DIR)/$(2)/shift_ir.log \
 	  | grep --line-buffered -E '^(shift_ir:|SHIFT_IR|Error|\[ERROR)'; \

@@ -98,17 +98,29 @@ foreach net [$block getNets] {
     break
   }
 }
-set spef [run_setting SHIFT_SPEF build/signoff/$level/parasitics/$corner.spef]
-if {$routed && [file exists $spef]} {
+# Sign-off names its parasitics by the corner's code (TT.spef for the typical corner).
+set spef [run_setting SHIFT_SPEF build/signoff/$level/parasitics/[dict get $corner_names $corner].spef]
+if {$routed} {
+  if {![file exists $spef]} {
+    fail "the database is routed and its parasitics $spef are missing: sign-off's parasitics check writes them (or set SHIFT_SPEF)"
+  }
+  # The parasitics must be the level's own
+  set channel [open $spef]
+  set spef_design ""
+  for {set line_number 0} {$line_number < 20 && [gets $channel line] >= 0} {incr line_number} {
+    if {[regexp {^\*DESIGN\s+"([^"]*)"} $line -> spef_design]} {
+      break
+    }
+  }
+  close $channel
+  if {$spef_design ne [$block getName]} {
+    fail "$spef holds the parasitics of design '$spef_design', not of [$block getName]"
+  }
   read_spef $spef
   result "parasitics from $spef"
 } else {
   estimate_parasitics -placement
-  if {$routed} {
-    result "parasitics estimated from placement, since $spef is missing"
-  } else {
-    result "parasitics estimated from placement, the database is not routed"
-  }
+  result "parasitics estimated from placement, the database is not routed"
 }
 
 # Check that every clock runs at the shift rate

@@ -64,7 +64,7 @@ The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*
 | Slice slew, capacitance and fanout | within Liberty's limits | pass (run slice-route-5) | `make signoff_slice` |
 | Slice routing, DRC and LVS | no violation beyond a stock block's | 0 router markers, DRC and LVS pass | `make signoff_slice` (run slice-route-5) |
 | Slice static IR, functional | 0.4% at measured peak | 0.186% VDD, 0.226% VSS at 2.995 mW in the workload run's peak phase, both at leaf clock buffers (runs top-route-16 and top-route-17) | `make signoff_slice` |
-| Slice static IR, staggered shift | 0.5% | 0.139% VDD, 0.154% VSS at 9.79 mW in shift (routed slice of slice-route-5, built again in top-route-16 and top-route-17, gate-level shift activity) | `make shift_ir LEVEL=vbw_slice` |
+| Slice static IR, staggered shift | 0.5% | 0.144% VDD, 0.159% VSS at 10.10 mW in shift, on sign-off's extracted parasitics (routed slice of slice-route-5 as built again in top-route-17, gate-level shift activity; run top-sram-power) | `make shift_ir LEVEL=vbw_slice` |
 | Slice cells | about 28,000 | 27,996 after synthesis | `make synth LEVEL=vbw_slice` |
 | Slice utilization | 54% | 53.77% routed (run slice-route-5; 59.28% in slice-route-4, whose core was sized before its clock tree and hold buffers) | `make layout_figures LEVEL=vbw_slice` |
 | Slice outline | 1.4:1 | 84.996 x 119.070 um (run slice-route-5) | `make floorplan LEVEL=vbw_slice` |

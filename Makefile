@@ -27,7 +27,7 @@ OPENROAD_ROUTE := env THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -thr
 
 # Inputs of every stage
 SETTINGS := flow/common/settings.tcl flow/$(LEVEL)/settings.tcl
-OPEN := flow/common/open.tcl flow/common/checks.tcl
+OPEN = flow/common/open.tcl flow/common/checks.tcl $(LEVEL_LIBS_$(LEVEL))
 RTL := $(wildcard $(RTL_DIR)/*.sv)
 SDC := $(filter-out %.views.sdc,$(wildcard constraints/$(LEVEL).*.sdc))
 MODES := $(patsubst constraints/$(LEVEL).%.sdc,%,$(SDC))
@@ -38,6 +38,11 @@ LEVEL_SCRIPTS := $(filter-out flow/$(LEVEL)/ir.tcl,$(wildcard flow/$(LEVEL)/*.tc
 # Views of the blocks that a level places, which the slice flow writes
 SLICE_DIR ?= build/vbw_slice/views
 BLOCK_VIEWS_vbw_top := $(wildcard $(SLICE_DIR)/vbw_slice.lef $(SLICE_DIR)/vbw_slice_*.lib) $(BUILD_DIR)/route_views/vbw_slice.route.lef
+
+# The counter SRAM's Liberty without power, which every session of the top reads: each SRAM counts a set power of its
+# own (ram_power_mw in the top's settings, power.macro_mw in its sign-off), which both add to the view's power
+SRAM_VIEW := build/macro_views/fakeregfile_32x46.lib
+LEVEL_LIBS_vbw_top := $(SRAM_VIEW)
 
 # A block's routing view: its abstract without obstructions, which the parent draws as its own blockages
 # It stays out of the level's folder, since KLayout reads every LEF beside the DEF that it streams.
@@ -65,7 +70,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/2_pdn.odb
 place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.modes
 
-$(BUILD_DIR)/1_synth.v: flow/common/synth.tcl $(SETTINGS) $(RTL)
+$(BUILD_DIR)/1_synth.v: flow/common/synth.tcl $(SETTINGS) $(RTL) $(LEVEL_LIBS_$(LEVEL))
 	$(call stage,1_synth,$(YOSYS) flow/common/synth.tcl)
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/common/floorplan.tcl flow/common/scan_replace.tcl $(SETTINGS) $(OPEN) $(LEVEL_SCRIPTS) $(CONSTRAINTS) $(BLOCK_VIEWS_$(LEVEL))
@@ -138,6 +143,8 @@ BLOCK_LEFS_vbw_top := $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(SLICE_DIR)/vbw
 # The counter SRAM's kit view has no layout, so its cell stays empty in the stream.
 GDS_ALLOW_EMPTY_vbw_top := fakeregfile_32x46
 gds: $(BUILD_DIR)/6_final.gds
+$(SRAM_VIEW): $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib scripts/liberty_without_power.py
+	$(PYTHON_EXE) scripts/liberty_without_power.py $< $@
 $(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	@mkdir -p $(BUILD_DIR)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
@@ -207,3 +214,7 @@ clean_level:
 	rm -rf $(BUILD_DIR)
 
 include tests.mk sims.mk reports.mk scan.mk shift_ir.mk signoff.mk
+
+# Every session that reads the top's libraries, and every sign-off run of the top, reads the SRAM's view without power
+ir views check_views check_views_fails layout_figures layout_figures_fails slvt_share slvt_share_fails shift_ir shift_ir_fails \
+  flat_placed_inputs flat_reset flat_timing flat_timing_fails signoff_top signoff_function early: $(SRAM_VIEW)

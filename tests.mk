@@ -1,8 +1,10 @@
 # Tests and continuous integration
 # Tests of both levels: design, bench and mutants by the sign-off command
-.PHONY: ci test test-binning test-bist test-bist-fails bist_unit_run signoff_function early test-route-markers test-route-markers-fails
+.PHONY: ci test test-binning test-bist test-bist-fails bist_unit_run signoff_function early test-route-markers test-route-markers-fails \
+  test-sram-view test-sram-view-fails
 
-test: signoff_function test-binning test-bist test-bist-fails test-route-markers test-route-markers-fails
+test: signoff_function test-binning test-bist test-bist-fails test-route-markers test-route-markers-fails test-sram-view \
+  test-sram-view-fails
 
 signoff_function:
 	@mkdir -p build
@@ -88,3 +90,23 @@ test-route-markers-fails:
 	@grep -q "^FAIL" $(ROUTE_UNIT_DIR)/fault/run.log \
 	  || { echo "[test-route-markers-fails] FAILED, no FAIL verdict"; exit 1; }
 	@echo "[test-route-markers-fails] PASS: the reader that lets markers without a net pass fails the test"
+
+# The counter SRAM's view without power: written from the kit's Liberty with every cell, pin and timing group, and no
+# power group or leakage left (the script checks both, and fails on a file that it cannot judge)
+test-sram-view: $(SRAM_VIEW)
+	@if grep -Eq '(internal_power|leakage_power|switching_power)[[:space:]]*\(|(^|[^_[:alnum:]])cell_leakage_power[[:space:]]*:' $(SRAM_VIEW); then \
+	  echo "[test-sram-view] FAILED, power left in $(SRAM_VIEW)"; exit 1; fi
+	@grep -q 'timing()' $(SRAM_VIEW) || { echo "[test-sram-view] FAILED, no timing group in $(SRAM_VIEW)"; exit 1; }
+	@echo "[test-sram-view] PASS: $(SRAM_VIEW) has timing and no power"
+
+# The same script must refuse a Liberty file whose groups do not close, and write nothing
+test-sram-view-fails:
+	@mkdir -p build/unit_sram_view
+	@rm -f build/unit_sram_view/unbalanced.lib
+	@if $(PYTHON_EXE) scripts/liberty_without_power.py tests/cases/liberty_unbalanced.lib build/unit_sram_view/unbalanced.lib \
+	  > build/unit_sram_view/unbalanced.log 2>&1; then \
+	  echo "[test-sram-view-fails] FAILED, an unbalanced file passed"; exit 1; fi
+	@grep -q "left open at the end of the file" build/unit_sram_view/unbalanced.log \
+	  || { cat build/unit_sram_view/unbalanced.log; echo "[test-sram-view-fails] FAILED, not for the open group"; exit 1; }
+	@test ! -e build/unit_sram_view/unbalanced.lib || { echo "[test-sram-view-fails] FAILED, a file was written"; exit 1; }
+	@echo "[test-sram-view-fails] PASS: the unbalanced Liberty file was refused"

@@ -811,8 +811,10 @@ The static drop from the bumps must stay within 3% of the supply per rail at
 the limit is divided into 2.5% for the top and 0.5% for a slice. Since the drop
 scales with the power, the limits at the measured peak power are 2.0%
 (12.6 mV) for the top and 0.4% (2.5 mV) for the slice. A slice's own grid is
-short and dense, so it needs little of the limit. Each SRAM counts 2 mW, an
-estimate, since its model carries no power.
+short and dense, so it needs little of the limit. Each SRAM counts 2 mW in
+all, an estimate: the kit's Liberty of the SRAM model states placeholder
+clock pin energy and leakage, so the flow and sign-off read a copy of it
+without power, which make writes at build time, and add the 2 mW.
 
 Sign-off takes the functional power from the peak phase of the testbench's
 workload run, whose start and end the run prints. In each round of that

@@ -311,7 +311,8 @@ so that two straps of each net lie under every bump pad.
    * - Static drop within the block
      - 2.0% at the top and 0.4% in a slice, at the measured peak power
    * - Counter SRAMs
-     - 2 mW each, an estimate, since their model carries no power
+     - 2 mW each in all, an estimate; the placeholder power of the kit's
+       Liberty for the model is left out
 
 The drop limits are the block's part of 3% per rail at 1.25 times the peak
 functional power, measured from the bumps. The drop in the package and in

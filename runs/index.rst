@@ -305,6 +305,29 @@ of the runs that decided something follow the table.
      - 723,887 um of wire; top IR at the peak (study on the routed
        database): 3.51% VSS with the sign-off's SRAM power, 0.977% with
        2 mW per SRAM
+   * - top-route-17
+     - both
+     - both levels built again by make from an empty folder; the top
+       through three ECO passes to its final database and GDS
+     - -54.46 after the repair and the whole route again; -67.33
+       (extracted, before the ECO); -27.35 (final, ``tri_ready`` alone)
+     - -27.35 (final)
+     - +3.55 (final)
+     - 0
+     - 0 router markers; route check: no marker; last ECO pass: 0
+       violations
+     - 727,339 um of wire
+   * - top-sram-power
+     - vbw_top
+     - power and IR again on top-route-17's final, each counter SRAM at
+       2 mW in all
+     - -27.24 (sign-off, unchanged)
+     - not recorded
+     - -38.42 (sign-off, FF, shift)
+     - not run
+     - not run
+     - IR 1.280% VDD, 0.988% VSS at 58.39 mW; shift 0.904%, 0.979% at
+       117.54 mW
    * - top-place-trial
      - vbw_top
      - placement on a stand-in slice view
@@ -346,4 +369,6 @@ of the runs that decided something follow the table.
    top-route-14
    top-route-15
    top-route-16
+   top-route-17
+   top-sram-power
    bench-mutants-1

@@ -412,9 +412,9 @@ if {$activity eq "vcd"} {
   result "ESTIMATED activity, a development run and not a figure to judge: scan flop outputs 1.0 and [llength $clock_pins] clock pins 2.0 a shift cycle, inputs $estimate, [join [lmap port $held {get_full_name $port}] { and }] held, other pins propagated"
 }
 
-# Give each hardened block its own shift run's power; other macros keep their Liberty power
-# analyze_power_grid adds an instance's set power to its Liberty power, so a block whose view has power of its own
-# would count twice.
+# Give each hardened block its own shift run's power, and each counter SRAM the level's set power
+# analyze_power_grid adds an instance's set power to its Liberty power, so a block or SRAM whose view has power of its
+# own would count twice.
 set block_power {}
 set block_source {}
 foreach inst [$block getInsts] {
@@ -425,7 +425,16 @@ foreach inst [$block getInsts] {
   set cell [get_cells [$inst getName]]
   set view_power [lindex [sta::instance_power $cell $scene] 3]
   set block_result $result_root/$master/shift_power.txt
-  if {[file exists $block_result]} {
+  if {[info exists ram_master] && $master eq $ram_master} {
+    if {$view_power > 0.0} {
+      fail [format "the view of %s carries %.3f mW, which would count on top of its set %.1f mW" $master \
+        [expr {$view_power * 1e3}] $ram_power_mw]
+    }
+    set power [expr {$ram_power_mw * 1e-3}]
+    set_pdnsim_inst_power -inst [$inst getName] -power $power
+    dict set block_power $cell $power
+    dict set block_source $master "the level's set power of each counter SRAM (ram_power_mw)"
+  } elseif {[file exists $block_result]} {
     set channel [open $block_result]
     set block_figures [read $channel]
     close $channel
@@ -489,7 +498,7 @@ if {$corner eq "typical"} {
 } else {
   result "Liberty of the $corner corner in place of the typical one"
 }
-result [format "power in shift, the average over one %.0f ps period: %.3f mW, of which %.3f mW in hardened blocks and %.3f mW in cells of no phase" \
+result [format "power in shift, the average over one %.0f ps period: %.3f mW, of which %.3f mW in hardened blocks and SRAMs and %.3f mW in cells of no phase" \
   $period [expr {$total * 1e3}] [expr {$blocks_total * 1e3}] [expr {$shared * 1e3}]]
 set peak ""
 dict for {name power} $phase_power {

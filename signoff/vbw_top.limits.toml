@@ -47,7 +47,8 @@ output_ns = [0.0, 2.0]
 [limits]
 ir_drop_pct = 2.0
 
-# Counter SRAM power, an estimate, since the model carries none
+# Counter SRAM power: 2 mW each in all, an estimate. Sign-off adds this to the SRAM's Liberty power, so the SRAM view
+# that it reads must carry none of its own: the kit's clock-pin energy and leakage for this model are placeholders
 [power]
 macro_mw = { fakeregfile_32x46 = 2.0 }
 

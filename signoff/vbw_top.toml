@@ -57,9 +57,12 @@ lef = "$top_build/route_views/vbw_slice.route.lef"
 gds = "build/vbw_slice/6_final.gds"
 lib = { slow = "build/vbw_slice/views/vbw_slice_slow.lib", fast = "build/vbw_slice/views/vbw_slice_fast.lib", typical = "build/vbw_slice/views/vbw_slice_typical.lib" }
 
+# The counter SRAM is read by the kit's Liberty without power, which make writes to build/macro_views: each SRAM counts
+# the power.macro_mw of the limits alone
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["model/fakeregfile_32x46.sv"]
+lib = { slow = "build/macro_views/fakeregfile_32x46.lib", fast = "build/macro_views/fakeregfile_32x46.lib", typical = "build/macro_views/fakeregfile_32x46.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -12,6 +12,11 @@ set_power_activity -global -activity $ir_activity
 foreach inst [[ord::get_db_block] getInsts] {
   switch [[$inst getMaster] getName] {
     fakeregfile_32x46 {
+      set view_power [lindex [sta::instance_power [get_cells [$inst getName]] [sta::cmd_scene]] 3]
+      if {$view_power > 0.0} {
+        error [format "the view of %s carries %.3f mW, which would count on top of its %.1f mW" [$inst getName] \
+          [expr {$view_power * 1e3}] $ram_power_mw]
+      }
       set_pdnsim_inst_power -inst [$inst getName] -power [expr {$ram_power_mw * 1e-3}]
     }
     vbw_slice {

@@ -25,7 +25,9 @@ if {[info exists ::env(ROUTE_VIEW_DIR)] && $::env(ROUTE_VIEW_DIR) ne ""} {
 }
 set macro_lefs [list $lef_dir/fakeregfile_32x46.lef $route_view_dir/vbw_slice.route.lef]
 set block_obstruction_lefs [list vbw_slice $slice_dir/vbw_slice.lef]
-set macro_libs [list $lib_dir/fakeregfile_32x46.lib $slice_dir/vbw_slice_%C.lib]
+# The counter SRAM is read by its kit Liberty without power (the make target build/macro_views), since each SRAM counts
+# ram_power_mw and the drop analysis adds an instance's set power to its view's
+set macro_libs [list build/macro_views/fakeregfile_32x46.lib $slice_dir/vbw_slice_%C.lib]
 
 # Synthesis
 # The slice is a hardened block. Binning, input, steering and BIST keep their hierarchy, so that their cells carry the
@@ -257,6 +259,7 @@ set bump_points_per_strap 4
 set supply_voltage 0.63
 set ir_drop_limit_pct 2.0
 set ir_activity 0.2
+# Each counter SRAM counts 2 mW in all, an estimate, in every power and drop figure: its view carries no power
 set ram_power_mw 2.0
 # The slice's power is an estimate until its own power run exists.
 set slice_power_mw 10.0

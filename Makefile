@@ -99,9 +99,10 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_global_route.odb flow/common/detail_rou
 	$(call stage,5_route,env CORNERS="slow fast" $(OPENROAD_ROUTE) flow/common/detail_route.tcl)
 
 # Last timing repairs on the routed database, with the touched nets routed again
-# The top runs a third pass, of threshold voltage swaps and slew repeaters on the extraction of the second
+# The top runs a third pass, of threshold voltage swaps and slew repeaters on the extraction of the second, and a fourth
+# of its own steps and the repairs on the extraction of the third
 ECO_FINAL_vbw_slice := 5_eco_2
-ECO_FINAL_vbw_top := 5_eco_3
+ECO_FINAL_vbw_top := 5_eco_4
 ECO_FINAL := $(ECO_FINAL_$(LEVEL))
 export ECO_FINAL
 eco: $(BUILD_DIR)/$(ECO_FINAL).odb
@@ -129,6 +130,12 @@ $(BUILD_DIR)/5_eco_2.spef: $(BUILD_DIR)/5_eco_2.odb flow/common/extract.tcl $(SE
 
 $(BUILD_DIR)/5_eco_3.odb: $(BUILD_DIR)/5_eco_2.odb $(BUILD_DIR)/5_eco_2.spef $(BUILD_DIR)/reports/5_eco_2_check.rpt $(ECO_INPUTS) flow/common/eco_swap.tcl
 	$(call stage,5_eco_3,env CORNERS="slow fast" ECO_INPUT=5_eco_2 ECO_OUTPUT=5_eco_3 $(OPENROAD_ROUTE) flow/common/eco.tcl)
+
+$(BUILD_DIR)/5_eco_3.spef: $(BUILD_DIR)/5_eco_3.odb flow/common/extract.tcl $(SETTINGS) $(OPEN)
+	$(call stage,5_eco_3_extract,env EXTRACT_STAGE=5_eco_3 $(OPENROAD) flow/common/extract.tcl)
+
+$(BUILD_DIR)/5_eco_4.odb: $(BUILD_DIR)/5_eco_3.odb $(BUILD_DIR)/5_eco_3.spef $(BUILD_DIR)/reports/5_eco_3_check.rpt $(ECO_INPUTS)
+	$(call stage,5_eco_4,env CORNERS="slow fast" ECO_INPUT=5_eco_3 ECO_OUTPUT=5_eco_4 $(OPENROAD_ROUTE) flow/common/eco.tcl)
 
 # Final database, netlist and parasitics
 finish: $(BUILD_DIR)/6_final.odb

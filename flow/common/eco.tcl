@@ -62,6 +62,16 @@ unset_case_analysis [get_ports $scan_enable_port]
 source /opt/signoff/sdc.tcl
 set_input_delay {*}[at_mean_arrival [get_name [lindex [all_clocks] 0]]] -min 0 [get_ports $scan_enable_port]
 time_test_hold_inputs
+# The fourth pass (5_eco_4) times the hold of eco_fourth_test_hold_inputs in the same way. Their paths into the slices'
+# scan inputs are timed only in the test modes, where sign-off read -38.42 ps of hold at FF from scan_in[12] into slice
+# 6 on the final of top-route-17, which the passes before had not seen.
+set fourth_pass [expr {$eco_output eq "5_eco_4"}]
+if {$fourth_pass && [llength $eco_fourth_test_hold_inputs]} {
+  set ports [get_ports $eco_fourth_test_hold_inputs]
+  unset_path_exceptions -hold -from $ports
+  set_input_delay {*}[at_mean_arrival [get_name [lindex [all_clocks] 0]]] -min [expr {-$test_hold_margin}] $ports
+  puts "ECO: hold of [llength $ports] more test-mode inputs timed from the mean clock arrival less $test_hold_margin ps"
+}
 puts "ECO: timing before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -83,7 +93,8 @@ if {$eco_output eq "5_eco_2" && !$eco_second_pass} {
 }
 # The third pass (5_eco_3) runs only its own steps: threshold voltage swaps, and the level's eco_third_pre_scripts
 set third_pass [expr {$eco_output eq "5_eco_3"}]
-set pass_scripts [dict get [dict create 5_eco $eco_pre_scripts 5_eco_2 $eco_second_pre_scripts 5_eco_3 $eco_third_pre_scripts] $eco_output]
+set pass_scripts [dict get [dict create 5_eco $eco_pre_scripts 5_eco_2 $eco_second_pre_scripts 5_eco_3 $eco_third_pre_scripts \
+  5_eco_4 $eco_fourth_pre_scripts] $eco_output]
 if {!$third_pass && !$setup_needed && !$hold_needed && !$slew_violations && ![llength $pass_scripts] && !$marker_count} {
   puts "ECO: nothing to repair"
   close [open $report_dir/${eco_output}_drc.rpt w]
@@ -310,9 +321,10 @@ if {$third_pass} {
   # Paths from the input ports keep a larger hold margin, by delay buffers on their endpoints' data pins where setup
   # allows: the ECO times the functional mode alone, and sign-off's capture mode read hold on the list_ready ports 12 to
   # 19 ps worse than the functional mode on the same paths (top-route-8), where the repair had left them within 5 ps.
+  # The fourth pass takes the ports that eco_fourth_port_hold_ports names.
   if {$eco_port_hold_margin > 0} {
     set hold_ports {}
-    foreach pattern $eco_port_hold_ports {
+    foreach pattern [expr {$fourth_pass ? $eco_fourth_port_hold_ports : $eco_port_hold_ports}] {
       foreach port [get_ports $pattern] {
         if {[get_property $port direction] eq "input"} {
           lappend hold_ports $port
@@ -329,10 +341,11 @@ if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
   report_worst_slack -min
   exit
 }
+# A cell that a step moved is legalized like a new one.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [lindex [eco_cell_key $inst] 0] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [eco_cell_key $inst] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -264,6 +264,12 @@ set route_check_overlap 1.0
 set eco_port_hold_margin 0
 set eco_port_hold_ports {}
 set eco_port_hold_setup_room 40
+# Level steps of the fourth pass, where the level has one, ahead of the repairs of the first two passes; the input ports
+# whose hold it times from the mean clock arrival less test_hold_margin, as time_test_hold_inputs does; and the ports
+# whose paths it gives eco_port_hold_margin in place of eco_port_hold_ports
+set eco_fourth_pre_scripts {}
+set eco_fourth_test_hold_inputs {}
+set eco_fourth_port_hold_ports {}
 
 # Views for the parent level, from the final database
 set views_source 6_final

@@ -246,6 +246,23 @@ set eco_repeater_share 0.9
 set eco_repeater_buffer BUFx4_ASAP7_75t_L
 # Inputs within the cells' slew limit on paths with less setup slack than this (ps) get no repeater
 set eco_repeater_setup_room 50
+# The fourth pass, for what sign-off found on the final of top-route-17 (each step says why): the cells that lead the
+# tri_ready path away from its port move beside its start; slew repeaters on the broadcast nets and buffers at slice
+# outputs over eco_kept_slew_share of the slew limit; a clock buffer for the sinks of a clock net over
+# eco_clock_slew_limit (ps at SS; sign-off's limit is 60 ps at TT) beyond eco_clock_slew_distance (um) from its driver;
+# the scan inputs' hold into the slices timed as the test-mode inputs' is (sign-off read -38.42 ps at FF from
+# scan_in[12]); and the scan enable's paths kept at eco_port_hold_margin, since sign-off's capture mode read -4.43 ps at
+# SS on ten of them where the functional timing had them met.
+set eco_fourth_pre_scripts {eco_detours.tcl eco_kept_slew.tcl eco_clock_slew.tcl}
+set eco_detour_ports {tri_ready}
+set eco_kept_slew_share 0.9
+set eco_kept_slew_buffer BUFx4_ASAP7_75t_L
+set eco_block_driver_buffer BUFx8_ASAP7_75t_L
+set eco_clock_slew_limit 60.0
+set eco_clock_slew_distance 40.0
+set eco_clock_slew_buffer BUFx8_ASAP7_75t_L
+set eco_fourth_test_hold_inputs {scan_in*}
+set eco_fourth_port_hold_ports {tri_valid tri_data* list_ready* scan_en}
 # The ECO's steps put back the 320 ps limit that the top's port environment sets on the whole design
 # (vbw_top.ports.tcl), after reading the pins near a share of it
 set design_slew_limit 320e-12

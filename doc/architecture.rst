@@ -1154,6 +1154,26 @@ they made, the detailed route left 1,607 markers over slice columns 2 and 3
 and the finishing read -279.90 ps, with repeater inputs up to 1.23 ns
 (top-route-12). Such repeaters need the global router to plan the spine
 with them, from placement on.
+
+A fourth pass (``5_eco_4``, now the top's ``ECO_FINAL``) works on the
+extraction of the third and runs the repairs of the first two after steps
+of its own, for what sign-off found on the final of top-route-17. The cells
+after the start of the worst path to ``tri_ready`` that lie farther from
+the port than the start move beside it (``eco_detours.tcl``): the reset
+synchronizer's output buffer and inverter had been placed 62 and 127 um
+east of it, towards the ``list_valid`` loads. Inputs of broadcast repeaters
+over 0.9 of the slew limit get a repeater halfway from their driver, kept
+like the broadcast repeaters, and a net that a slice output drives over it
+gets a buffer beside that pin (``eco_kept_slew.tcl``). Clock sinks over
+60 ps at SS that lie over 40 um from their driver get a buffer at their
+centre (``eco_clock_slew.tcl``), since the slew ratio between SS and TT
+depends on the wire's share. The pass also times the scan inputs' hold as
+the other test-mode inputs', which only the test modes time otherwise, and
+keeps 15 ps on ``scan_en``'s paths. On top-route-17's final it moved 2
+cells, added 14 kept repeaters, one output buffer, one clock buffer, 4
+setup buffers, 37 hold buffers and 85 delay buffers, routed 283 nets to 0
+violations, and the top signed off (top-eco-1).
+
 The top's ECO gave each slice clock pin a buffer of its own there until
 top-route-6, fed from the input of the slice trunk's last buffer; that took
 one stage off the slices' clock, and the hold of lane 7's receive registers

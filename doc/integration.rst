@@ -38,12 +38,12 @@ groups' trees and the slices' trees to one mean arrival, as the section
 Clock trees of the *Architecture* page describes.
 
 The insertion delay of ``core_clk`` from its pin to the top's registers is
-750.6 ps on average at SS (590.6 to 802.2 ps) and 452.5 ps at FF (361.4 to
-482.2 ps) on the routed top of run top-route-16 before its ECO passes, with
-wire parasitics estimated from placement (``make layout_figures
-LEVEL=vbw_top``). On its extracted wires, after the first ECO pass's port
-branch step, the port registers' mean is 734.5 ps at SS and 452.0 ps at FF.
-Balance the chip's tree against the port registers' mean.
+792.2 ps on average at SS (648.8 to 864.6 ps) and 479.0 ps at FF (397.7 to
+515.4 ps) on the final of run top-eco-1, with wire parasitics estimated from
+placement (``make layout_figures LEVEL=vbw_top``). On its extracted wires
+sign-off reads the port registers' mean at 792.9 ps at SS, 601.3 ps at TT
+and 491.5 ps at FF. Balance the chip's tree against the port registers'
+mean.
 
 Phase clocks
 ~~~~~~~~~~~~
@@ -252,8 +252,8 @@ SPEF, within 10 ps at each corner, with the clock ideal at the port and
 propagated inside. The input arcs agree exactly. The writer gives each
 output one arc with its latest clock-to-output delay, so the views read the
 early paths of an output as late as its latest one: on the views of the
-top's final of run top-route-17, 363 ps later than the gates on
-``tri_ready`` and 202 ps on ``list_valid`` at SS, and up to 15 ps on the
+top's final of run top-eco-1, 240 ps later than the gates on
+``tri_ready`` and 189 ps on ``list_valid`` at SS, and up to 15 ps on the
 slice's outputs. Time hold at the block's outputs from its
 netlist and SPEF, not from the Liberty views.
 

@@ -328,6 +328,16 @@ of the runs that decided something follow the table.
      - not run
      - IR 1.280% VDD, 0.988% VSS at 58.39 mW; shift 0.904%, 0.979% at
        117.54 mW
+   * - top-eco-1
+     - vbw_top
+     - a fourth ECO pass on top-route-17's routed top, finishing, GDS and
+       the whole sign-off: SIGNOFF PASS
+     - +24.12 (the pass's estimate); +7.54 (finishing); +8.90 (sign-off)
+     - 0 (sign-off)
+     - +5.16 (sign-off, FF)
+     - 0
+     - 0 violations; routing, LVS and DRC pass
+     - 726,879 um of wire; 8,064.8 um2 in 51,125 cells
    * - top-place-trial
      - vbw_top
      - placement on a stand-in slice view
@@ -371,4 +381,5 @@ of the runs that decided something follow the table.
    top-route-16
    top-route-17
    top-sram-power
+   top-eco-1
    bench-mutants-1

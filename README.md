@@ -13,40 +13,29 @@ memory BIST and the test clocking.
 The slice signs off: SIGNOFF PASS in run slice-route-5 (+20.97 ps setup,
 +5.13 ps hold, 53.77% of its core), which make built again from an empty
 folder with the same figures in runs top-route-16 and top-route-17, where
-its power and IR were judged at the workload's peak phase. The top gave
-SIGNOFF PASS in run top-route-11 (+6.19 ps setup at SS, +5.13 ps hold at
-FF), with power taken over the whole workload and IR fed along its M9
-straps; its databases were lost with the build folder. The top that the
-tree builds, with the steering unit's broadcast bits on repeaters in the
-spine, was built by make from an empty folder to its final database and
-GDS in run top-route-17, through three ECO passes, the last of which
-routed with no violation. Timed by sign-off's timing checks alone (a
-partial run), that final misses setup by 27.24 ps at SS on `tri_ready`,
-the reset synchronizer's path to the west edge, and hold by up to 38.42 ps
-on one test port path into slice 6 in shift and capture; 9 pins
-exceed the slew limit and 4 clock pins the clock slew limit. The whole
-sign-off has not run on it.
-It has not been signed off, and the block is not ready for integration.
-Open items, each in `signoff/pending`:
+its power and IR were judged at the workload's peak phase. The top signs
+off: SIGNOFF PASS in run top-eco-1 (+8.90 ps setup at SS, +5.16 ps hold at
+FF, 58.39 mW at the workload's peak phase, static IR 1.28% fed at the
+bumps), on the layout that make built from an empty folder through three
+ECO passes in run top-route-17 and a fourth pass on those databases in
+top-eco-1. Open items, each in `signoff/pending`:
 
-- The top's final of top-route-17 misses setup on `tri_ready` (-27.24 ps)
-  and hold on a test port path into slice 6 (-38.42 ps at FF) and from
-  `scan_en` (-4.43 ps), in sign-off's timing checks (row `vbw_top:slack`),
-  has 9 pins over the 320 ps slew limit, most of them inputs of
-  broadcast repeaters (row `vbw_top:electrical`), and 4 register clock
-  pins at 71.3 ps of clock slew at TT against 60 ps (row `vbw_top:clocks`).
+- Flat timing across the hierarchy, which the sign-off does not make,
+  misses on top-eco-1's outputs: setup by 16.61 ps at SS on `list_ready[3]`,
+  since it counts the port budgets from the mean clock over the slices'
+  registers too, and hold by up to 13.60 ps at FF across the boundary
+  into slices 5 and 7 and on a `list_data` output (row `flat_timing`).
 - The Liberty views give each output its latest clock-to-output delay for
-  early paths too, up to 363 ps late on the top's `tri_ready` in the views
-  of top-route-17's final (row `views_check`), so hold at the outputs must
+  early paths too, up to 240 ps late on the top's `tri_ready` in the views
+  of top-eco-1's final (row `views_check`), so hold at the outputs must
   be timed from the netlist.
-- Flat timing across the hierarchy failed on top-route-11's final (rows
-  `flat_timing` and `slice_input_slew`), and the top's flow from a clean
-  checkout has not yet reached sign-off (rows `top_global_route` and
-  `top_eco_route`).
+- The top bench's gaps on the prefix sums' high bits and one BIST mutant
+  (rows `bench_prefix_sum_high_bits`, `mutant_survivor_15`), and a router
+  stop seen once and not explained (row `top_eco_route`).
 
 The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*): a change to it needs a reason from a report, a review finding or a failing test.
 
-![vbw_top routed (run top-route-17, its final database after the third ECO pass, `make layout_image LEVEL=vbw_top`), M4 to M6: the eight slices in two rows facing the spine, the input column on the west, the binning column and the counter SRAMs on the east](doc/images/vbw_top_routed.png)
+![vbw_top routed (run top-eco-1, its final database after the fourth ECO pass, `make layout_image LEVEL=vbw_top`), M4 to M6: the eight slices in two rows facing the spine, the input column on the west, the binning column and the counter SRAMs on the east](doc/images/vbw_top_routed.png)
 
 ## Targets and results
 
@@ -65,17 +54,17 @@ The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*
 | Slice utilization | 54% | 53.77% routed (run slice-route-5; 59.28% in slice-route-4, whose core was sized before its clock tree and hold buffers) | `make layout_figures LEVEL=vbw_slice` |
 | Slice outline | 1.4:1 | 84.996 x 119.070 um (run slice-route-5) | `make floorplan LEVEL=vbw_slice` |
 | Slice final cell area | follows from the outline and the utilization | 5,149.2 um2 in 30,907 instances (taps, fill and decap apart) on a core of 82.296 x 116.370 um, 9,576.8 um2 (run slice-route-5); the floorplan sizes the core for the scan netlist's cells grown by the 9.8% that slice-route-4's later stages added | `make layout_figures LEVEL=vbw_slice` |
-| SLVT share | at most 28% per level | slice 0.94% (run slice-route-5), top 1.51% (run top-route-11), routed | `make slvt_share LEVEL=...` |
-| Scan chains | every chain shifts and captures | slice 4 x 1,878 (slice-route-5) and top 16 chains (top-route-11, with the slice of slice-route-4) pass shift, capture per phase and shift on the routed netlists | `make scan_sim` |
-| Top setup at 943 ps, SS, extracted | WNS at least 0 | not met by the top that the tree builds: -27.35 ps at SS on `tri_ready` alone, the reset synchronizer's path to the west edge, in the finishing's extraction of run top-route-17's final database (every other endpoint +7.11 ps or more, hold +3.55 ps); sign-off's timing checks on that final (`signoff run signoff/vbw_top.toml --only parasitics,slack,corners,clocks,electrical`) read -27.24 ps on `tri_ready` in func and bist at SS, and hold -38.42 ps at FF from `scan_in[12]` into slice 6's `scan_in[0]` in shift and capture and -4.43 ps at SS from `scan_en` in capture (10 endpoints). The top of top-route-11, without the broadcast repeaters, read +6.19 ps at SS and +5.13 ps hold at FF in its whole sign-off | `make signoff_top` |
-| Top clocks | port registers within 47 ps of the mean, clock slew 60 ps | pass, 38 of 38 items; clock slew 55.3 ps (run top-route-11) | `make signoff_top` |
-| Top slew, capacitance and fanout | within Liberty's limits | pass (run top-route-11; 24 pins over the slew limit in top-route-10). The slices' input pins are not judged, since their view sets no limit: 1,516 of them read over 320 ps at SS, which the check fails with the limit on the whole design (run top-route-12). With the broadcast repeaters, no `tri_data` pin of the routed top of top-route-15 reads over 320 ps (worst 212 ps) and one input pin does (slice 7's `rst`, 342 ps), before its ECO passes | `make signoff_top` |
-| Top routing | no overflow, no violation | 0 global-route overflow (run top-route-6, and the rebuilt tops of top-route-13 to top-route-15); routing, LVS and DRC pass after the third ECO pass (run top-route-11). The detailed route of top-route-15 left no violation (723,308 um of wire), and its whole-die route check no short ; in top-route-17, from an empty folder, the detailed route left no violation (721,996 um), its route check no marker, and the last of its three ECO passes no violation (727,339 um, 588,780 vias) | `make route LEVEL=vbw_top`, `make signoff_top` |
+| SLVT share | at most 28% per level | slice 0.94% (run slice-route-5), top 1.09% (run top-eco-1), routed | `make slvt_share LEVEL=...` |
+| Scan chains | every chain shifts and captures | slice 4 x 1,878 (slice-route-5) and top 16 chains (top-eco-1) pass shift, capture per phase and shift on the routed netlists | `make scan_sim` |
+| Top setup at 943 ps, SS, extracted | WNS at least 0 | +8.90 ps at SS in func and bist (`list_ready[3]` into lane 3), the output ports +64.34 ps; hold +5.16 ps at FF in every mode, +15.59 ps in capture at SS (run top-eco-1, whole sign-off). Before its fourth ECO pass, top-route-17's final read -27.24 ps on `tri_ready` and -38.42 ps of hold from `scan_in[12]` | `make signoff_top` |
+| Top clocks | port registers within 47 ps of the mean, clock slew 60 ps | pass, 38 of 38 items; clock slew 58.39 ps at TT, port registers within 38.2 ps of the mean (run top-eco-1) | `make signoff_top` |
+| Top slew, capacitance and fanout | within Liberty's limits | pass, 0 pins over the slew limit, worst 297.3 ps at SS (run top-eco-1). The slices' input pins are not judged, since their view sets no limit; with the 320 ps limit on the whole design, none of them reads over it on that final (worst 285.0 ps at SS, slice 2's `smp_credit`), against 1,516 on top-route-11's final before the broadcast repeaters | `make signoff_top` |
+| Top routing | no overflow, no violation | 0 global-route overflow and 0 detailed-route violations from an empty folder (top-route-17, 721,996 um); after the fourth ECO pass 0 opens, 0 shorts, 0 violations, 726,879 um, and LVS and DRC pass (run top-eco-1) | `make route LEVEL=vbw_top`, `make signoff_top` |
 | Top cells of its own | about 15,000 (specification), at most 45,000 at synthesis | 39,424 after synthesis, of which 976 tie cells, one for each load (run top-route-5) | `make synth LEVEL=vbw_top` |
-| Top final cell area | follows from the outline | 8,072.6 um2 in 51,700 instances (taps, fill, decap and macros apart), 69.91% of the core with the macros (run top-route-11) | `make layout_figures LEVEL=vbw_top` |
-| Static IR, functional, top | 2.0% at measured peak | 1.280% VDD at an SRAM clock buffer, 0.988% VSS at bank 0's SRAM, at 58.39 mW in the workload's peak phase, fed at the 720 bump points, each SRAM counted at 2 mW in all (top-route-17's final, run top-sram-power) | `signoff run signoff/vbw_top.toml --only power,ir` |
-| Static IR, staggered shift, top | 2.5% | 0.904% VDD, 0.979% VSS at 117.54 mW in shift, of which 80.82 mW in the slices (their own shift run) and 2 mW in each SRAM, on sign-off's extracted parasitics (top-route-17's final, gate-level shift activity; run top-sram-power) | `make shift_ir LEVEL=vbw_top` |
-| Hand-off views | LEF and Liberty of both levels, built by `make signoff` | both levels' views built (the top's from its final database in top-route-17) and read back with their 1,156 ports equal to the gates'; inputs and setup agree exactly, output hold does not, since each output has only its latest arc (up to 363.02 ps late on `tri_ready`, 15.36 ps on the slice; row `views_check`) | `make views check_views LEVEL=...` |
+| Top final cell area | follows from the outline | 8,064.8 um2 in 51,125 instances (taps, fill, decap and macros apart), 69.59% of the core with the macros (run top-eco-1) | `make layout_figures LEVEL=vbw_top` |
+| Static IR, functional, top | 2.0% at measured peak | 1.280% VDD at an SRAM clock buffer, 0.988% VSS at bank 0's SRAM, at 58.39 mW in the workload's peak phase, fed at the 720 bump points, each SRAM counted at 2 mW in all (run top-eco-1, whole sign-off; the same on top-route-17's final in run top-sram-power) | `make signoff_top` |
+| Static IR, staggered shift, top | 2.5% | 0.962% VDD, 0.976% VSS at 117.55 mW in shift, of which 80.82 mW in the slices (their own shift run) and 2 mW in each SRAM, on sign-off's extracted parasitics (run top-eco-1, gate-level shift activity) | `make shift_ir LEVEL=vbw_top` |
+| Hand-off views | LEF and Liberty of both levels, built by `make signoff` | both levels' views built (the top's from its final database in top-eco-1) and read back with their 1,156 ports equal to the gates'; inputs and setup agree exactly, output hold does not, since each output has only its latest arc (up to 240.48 ps late on `tri_ready`, 15.36 ps on the slice; row `views_check`) | `make views check_views LEVEL=...` |
 | Mutants caught | 26 of 30 and 14 of 20 | pass at both levels | `make test` |
 | Coverage, lines and branches | 90% | pass at both levels | `make test` |
 

@@ -157,3 +157,12 @@ top-route-17's final (70 to 92 ps at the other slices); the slice's view
 is timed at its own input slew. That this slew accounts for the misses
 inside those slices was not checked. Top-route-11 read -46.56 ps setup and
 -34.17 ps hold. The row ``flat_timing`` holds these figures.
+
+The slice's sign-off
+--------------------
+
+The slice did not change. Its whole sign-off ran again beside the top's
+(``signoff run signoff/vbw_slice.toml --record -j 3 --out
+build/signoff/slice_full``): SIGNOFF PASS, 26 checks pass, +20.97 ps
+setup, +5.13 ps hold, 2.9955 mW at the peak phase, IR 0.186% VDD and
+0.226% VSS; its rows of ``runs/signoff.csv`` did not change.

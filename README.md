@@ -43,7 +43,7 @@ The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*
 |---|---|---|---|
 | Stamp rate between flushes | at least 100% | 106.7% (1.11 stamps per cycle over the workload) | `signoff run signoff/vbw_top.toml --only bench` |
 | Peak functional load, for power and IR | all eight slices writing full stamps in every cycle of the write phases, alternating with flushes on all eight lanes | the workload run's peak phase: eight rounds of eight cycles with all eight slices writing and 64 cycles with all eight lanes busy, 0.730 stamps and 6.57 lane entries per cycle over its 701 cycles | `signoff run signoff/vbw_slice.toml --only bench` |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (run slice-route-5, and again in runs top-route-16 and top-route-17 on the same layout built by make from an empty folder, with power on the peak phase) | `make signoff_slice` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (run slice-route-5, and again in runs top-route-16, top-route-17 and top-eco-1 on the same layout built by make from an empty folder, with power on the peak phase) | `make signoff_slice` |
 | Slice setup at 943 ps, SS, 5% OCV, extracted | WNS at least 0 | +20.97 ps (run slice-route-5) | `make signoff_slice` |
 | Slice hold at SS, TT and FF, every mode | WNS at least 0 | +5.13 ps, every mode | `make signoff_slice` (run slice-route-5) |
 | Slice slew, capacitance and fanout | within Liberty's limits | pass (run slice-route-5) | `make signoff_slice` |

@@ -30,8 +30,10 @@ top-eco-1. Open items, each in `signoff/pending`:
   of top-eco-1's final (row `views_check`), so hold at the outputs must
   be timed from the netlist.
 - The top bench's gaps on the prefix sums' high bits and one BIST mutant
-  (rows `bench_prefix_sum_high_bits`, `mutant_survivor_15`), and a router
-  stop seen once and not explained (row `top_eco_route`).
+  (rows `bench_prefix_sum_high_bits`, `mutant_survivor_15`), a router
+  stop seen once and not explained (row `top_eco_route`), and the top's
+  synthesis, which names nets in another order from run to run, so that a
+  rebuild of the top repeats its figures only nearly (row `top_synth_repeat`).
 
 The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*): a change to it needs a reason from a report, a review finding or a failing test.
 

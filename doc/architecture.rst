@@ -485,9 +485,15 @@ these steps.
    (``cts_trunks.tcl``): a west tap beside the mux for the group's
    west-column sinks; an east trunk along the spine with a buffer every
    80 um, ending at the centroid of the group's east-column sinks; and a
-   slice trunk to the midpoint of its two slices' clock pins, headed by the
-   slice buffer. A register in the spine between the slices gets a tap of
-   its own on the nearest trunk net.
+   slice trunk along the spine's axis to the midpoint of its two slices'
+   clock pins, headed by the slice buffer. From the slice trunk's last
+   buffer a leaf chain of its own runs to each slice's clock pin, with a
+   buffer every 30 um along the axis and the last beside the pin, so that
+   no clock net runs along the slices' edges, where the spine's tracks carry
+   the access wires of the slices' pins, and none spans the 92 um between a
+   pair's pins; the two chains of a pair have the same length. A register
+   in the spine between the slices gets a tap of its own on the nearest
+   trunk net.
 #. Grow a tree from each tap and from each clock gate behind them (151
    nets), without the slices' insertion delay and with a buffer every 60 um
    on long runs.
@@ -1174,11 +1180,10 @@ cells, added 14 kept repeaters, one output buffer, one clock buffer, 4
 setup buffers, 37 hold buffers and 85 delay buffers, routed 283 nets to 0
 violations, and the top signed off (top-eco-1).
 
-The top's ECO gave each slice clock pin a buffer of its own there until
-top-route-6, fed from the input of the slice trunk's last buffer; that took
-one stage off the slices' clock, and the hold of lane 7's receive registers
-from slice 7 went from -3.6 to -57.0 ps. Each SRAM clock pin keeps the
-``BUFx8`` of its own that the tree step gives it (``cts_ram_clocks.tcl``,
+The ECO adds no buffer on the slices' clock pins: each has the last
+buffer of its leaf chain beside it from the tree step, which the levelling
+of the slice branches counts. Each SRAM clock pin keeps the ``BUFx8`` of
+its own that the tree step gives it (``cts_ram_clocks.tcl``,
 ``macro_clock_buffers.tcl``).
 
 Finishing writes the database and the DEF before it extracts, for the same

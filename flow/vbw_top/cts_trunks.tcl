@@ -6,8 +6,11 @@
 # (top-route-3). Here each group's mux drives three buffered branches of its own:
 #   - a west tap beside the mux, for the group's west-column sinks;
 #   - an east trunk along the spine, a buffer every trunk_step, ending at the centroid of the group's east sinks;
-#   - a slice trunk along the spine to the midpoint of its two slices' clock pins, whose head is the slice buffer that
-#     cts_slice_clocks.tcl levels.
+#   - a slice trunk along the spine's axis to the midpoint of its two slices' clock pins, whose head is the slice buffer
+#     that cts_slice_clocks.tcl levels, and from its last buffer a leaf chain of its own to each slice's clock pin, a
+#     buffer every slice_leaf_step along the axis and the last beside the pin. The spine is 10 um high and its edges
+#     carry the access wires of the slices' pins, so no clock net runs along a slice's edge, and none spans more than
+#     about 50 um between a pair's two pins, 92 um apart. The two chains of a pair have the same length and count.
 # A register or gate in the spine between the slices gets a tap of its own on the trunk net nearest to it. The tree builder then grows
 # a tree from each tap and from each clock gate behind them (cts_clock_nets), and cts_trunk_balance.tcl levels the
 # west tap against the east trunk.
@@ -51,11 +54,14 @@ proc trunk_buffer {name input x y} {
   return $net
 }
 
-# A chain of buffers from (x0, y0) along the spine's y to x1, then up or down to y1, one every trunk_step and the last
-# at (x1, y1). Returns the nets in order, the last driving the far end.
-proc trunk_chain {prefix input x0 y0 x1 y1} {
+# A chain of buffers from (x0, y0) along the spine's y to x1, then up or down to y1, one every trunk_step (or step_um)
+# and the last at (x1, y1). Returns the nets in order, the last driving the far end.
+proc trunk_chain {prefix input x0 y0 x1 y1 {step_um ""}} {
   global trunk_step
-  set step [expr {$trunk_step * 1000.0}]
+  if {$step_um eq ""} {
+    set step_um $trunk_step
+  }
+  set step [expr {$step_um * 1000.0}]
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set count [expr {max(1, int(ceil($length / $step)))}]
   set nets {}
@@ -135,11 +141,21 @@ foreach inst [$block getInsts] {
   set east_net [lindex $trunk end 0]
   move_loads $east $east_net
 
-  # Slice trunk to the midpoint of the slices' clock pins, headed by the slice buffer
+  # Slice trunk along the axis to the midpoint of the slices' clock pins, headed by the slice buffer, and a leaf chain
+  # from its end to each slice's clock pin
   lassign [centroid $slices] slice_x slice_y
   set slice_net [trunk_buffer "slice_clock_buffer_$group" $root $mux_x $mux_y]
-  set slice_trunk [trunk_chain "slice_clock_trunk_$group" $slice_net $mux_x $mux_y $slice_x $slice_y]
-  move_loads $slices [lindex $slice_trunk end 0]
+  set slice_trunk [trunk_chain "slice_clock_trunk_$group" $slice_net $mux_x $mux_y $slice_x $mux_y]
+  set split_net [lindex $slice_trunk end 0]
+  set leaf_buffers 0
+  set leaf_index 0
+  foreach load $slices {
+    lassign $load iterm pin_x pin_y
+    set leaf [trunk_chain "slice_clock_leaf_${group}_[incr leaf_index]" $split_net $slice_x $mux_y $pin_x $pin_y \
+      $slice_leaf_step]
+    move_loads [list $load] [lindex $leaf end 0]
+    incr leaf_buffers [llength $leaf]
+  }
 
   # Spine sinks each on a tap of their own, fed from the nearest east trunk net, which cts_trunk_balance.tcl delays
   # to the east registers' arrival
@@ -159,11 +175,11 @@ foreach inst [$block getInsts] {
     set tap_net [trunk_buffer "clock_tap_spine_${group}_[incr spine_count]" $best $x $y]
     move_loads [list $load] $tap_net
   }
-  incr trunk_count [expr {[llength $trunk] + [llength $slice_trunk] + 2 + $spine_count}]
+  incr trunk_count [expr {[llength $trunk] + [llength $slice_trunk] + $leaf_buffers + 2 + $spine_count}]
   lappend cts_clock_nets $west_net $east_net
-  puts [format "CTS: group %s: %d west loads, %d east loads at (%.1f, %.1f) behind %d trunk buffers, %d spine loads, slices at (%.1f, %.1f) behind %d" \
+  puts [format "CTS: group %s: %d west loads, %d east loads at (%.1f, %.1f) behind %d trunk buffers, %d spine loads, slices split at (%.1f, %.1f) behind %d, then %d leaf buffers" \
     $group [llength $west] [llength $east] [expr {$east_x / 1000.0}] [expr {$east_y / 1000.0}] [llength $trunk] \
-    [llength $spine] [expr {$slice_x / 1000.0}] [expr {$slice_y / 1000.0}] [expr {[llength $slice_trunk] + 1}]]
+    [llength $spine] [expr {$slice_x / 1000.0}] [expr {$mux_y / 1000.0}] [expr {[llength $slice_trunk] + 1}] $leaf_buffers]
 }
 if {![llength $cts_clock_nets]} {
   error "cts: no clock mux matches $scan_group_clock"

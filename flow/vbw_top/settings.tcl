@@ -297,6 +297,9 @@ set cts_post_scripts {cts_trunk_balance.tcl cts_leaf_balance.tcl cts_slice_clock
 # every trunk_step, since a tree rooted at the sinks' centroid hung the west registers on 350 um leaf wires
 set trunk_buffer BUFx12_ASAP7_75t_L
 set trunk_step 80.0
+# Each slice's clock pin hangs on a leaf chain of its own from its pair's split point on the spine's axis, with a
+# buffer every slice_leaf_step (um) and the last beside the pin (cts_trunks.tcl says why)
+set slice_leaf_step 30.0
 
 # Clock tree: leaves whose registers arrive more than the window before the registers' mean get BUFx2 delay chains
 # ahead of their drivers, since the ungated leaves arrived about 100 ps before the gated ones

@@ -338,6 +338,20 @@ of the runs that decided something follow the table.
      - 0
      - 0 violations; routing, LVS and DRC pass
      - 726,879 um of wire; 8,064.8 um2 in 51,125 cells
+   * - top-route-18
+     - vbw_top
+     - both levels from an empty folder; the top with the earlier slice
+       trunk to detailed route, and with the leaf chains to global route
+     - -54.05 (earlier trunk, global route); -67.91 (leaf chains,
+       global route)
+     - -2,924.40 (earlier trunk, global route); -12,313.03 (leaf
+       chains, global route)
+     - -52.66 (earlier trunk, global route); -40.87 (leaf chains,
+       global route)
+     - not read
+     - earlier trunk: 0 violations; leaf chains: route stopped for lack of
+       memory
+     - not read
    * - top-place-trial
      - vbw_top
      - placement on a stand-in slice view
@@ -382,4 +396,5 @@ of the runs that decided something follow the table.
    top-route-17
    top-sram-power
    top-eco-1
+   top-route-18
    bench-mutants-1

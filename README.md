@@ -13,12 +13,24 @@ memory BIST and the test clocking.
 The slice signs off: SIGNOFF PASS in run slice-route-5 (+20.97 ps setup,
 +5.13 ps hold, 53.77% of its core), which make built again from an empty
 folder with the same figures in runs top-route-16 and top-route-17, where
-its power and IR were judged at the workload's peak phase. The top signs
+its power and IR were judged at the workload's peak phase. The top signed
 off: SIGNOFF PASS in run top-eco-1 (+8.90 ps setup at SS, +5.16 ps hold at
 FF, 58.39 mW at the workload's peak phase, static IR 1.28% fed at the
 bumps), on the layout that make built from an empty folder through three
 ECO passes in run top-route-17 and a fourth pass on those databases in
-top-eco-1. Open items, each in `signoff/pending`:
+top-eco-1.
+
+That layout was built with the earlier slice trunk, which drove each pair
+of slices' clock pins from one buffer at their midpoint. A `make signoff`
+from a clean checkout with that trunk failed the top's electrical check:
+slice 2's and slice 3's clock pins read 429.6 and 420.2 ps of slew at SS
+against the 320 ps limit, and over it at TT and FF in every mode. The
+clock tree stage now gives each slice's clock pin a leaf chain of its own
+with its last buffer beside the pin (commit 78ab929, run top-route-18). A
+top built with it has reached global routing only (the pins at 20.2 to
+20.5 ps on the tree stage's placement estimate); it has not been routed,
+taken through the ECO passes or signed off, so `make signoff` at this
+commit is not known to pass. Open items, each in `signoff/pending`:
 
 - Flat timing across the hierarchy, which the sign-off does not make,
   misses on top-eco-1's outputs: setup by 16.61 ps at SS on `list_ready[3]`,
@@ -60,7 +72,7 @@ The RTL is frozen at commit d972335 (see the architecture's section *RTL freeze*
 | Scan chains | every chain shifts and captures | slice 4 x 1,878 (slice-route-5) and top 16 chains (top-eco-1) pass shift, capture per phase and shift on the routed netlists | `make scan_sim` |
 | Top setup at 943 ps, SS, extracted | WNS at least 0 | +8.90 ps at SS in func and bist (`list_ready[3]` into lane 3), the output ports +64.34 ps; hold +5.16 ps at FF in every mode, +15.59 ps in capture at SS (run top-eco-1, whole sign-off). Before its fourth ECO pass, top-route-17's final read -27.24 ps on `tri_ready` and -38.42 ps of hold from `scan_in[12]` | `make signoff_top` |
 | Top clocks | port registers within 47 ps of the mean, clock slew 60 ps | pass, 38 of 38 items; clock slew 58.39 ps at TT, port registers within 38.2 ps of the mean (run top-eco-1) | `make signoff_top` |
-| Top slew, capacitance and fanout | within Liberty's limits | pass, 0 pins over the slew limit, worst 297.3 ps at SS (run top-eco-1). The slices' input pins are not judged, since their view sets no limit; with the 320 ps limit on the whole design, none of them reads over it on that final (worst 285.0 ps at SS, slice 2's `smp_credit`), against 1,516 on top-route-11's final before the broadcast repeaters | `make signoff_top` |
+| Top slew, capacitance and fanout | within Liberty's limits | pass, 0 pins over the slew limit, worst 297.3 ps at SS (run top-eco-1). The slices' input pins are not judged, since their view sets no limit; with the 320 ps limit on the whole design, none of them reads over it on that final (worst 285.0 ps at SS, slice 2's `smp_credit`), against 1,516 on top-route-11's final before the broadcast repeaters. A clean-checkout `make signoff` with the earlier slice trunk failed on 2 pins, the clock pins of slices 2 and 3 at 429.6 and 420.2 ps at SS; the leaf chains that replace it are not yet signed off (run top-route-18) | `make signoff_top` |
 | Top routing | no overflow, no violation | 0 global-route overflow and 0 detailed-route violations from an empty folder (top-route-17, 721,996 um); after the fourth ECO pass 0 opens, 0 shorts, 0 violations, 726,879 um, and LVS and DRC pass (run top-eco-1) | `make route LEVEL=vbw_top`, `make signoff_top` |
 | Top cells of its own | about 15,000 (specification), at most 45,000 at synthesis | 39,424 after synthesis, of which 976 tie cells, one for each load (run top-route-5) | `make synth LEVEL=vbw_top` |
 | Top final cell area | follows from the outline | 8,064.8 um2 in 51,125 instances (taps, fill, decap and macros apart), 69.59% of the core with the macros (run top-eco-1) | `make layout_figures LEVEL=vbw_top` |

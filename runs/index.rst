@@ -352,6 +352,18 @@ of the runs that decided something follow the table.
      - earlier trunk: 0 violations; leaf chains: route stopped for lack of
        memory
      - not read
+   * - top-route-19
+     - vbw_top
+     - the leaf chains' top routed, through four ECO passes, finished and
+       signed off: SIGNOFF FAIL on one slice scan input's slew, capture
+       hold on list_ready[7] and the final netlist's bench from one
+       random power-up (pending rows); the slice clock pins pass
+     - +19.45 (finishing); +18.66 (sign-off)
+     - 0 (sign-off)
+     - -8.91 (sign-off, capture, TT); +3.01 (sign-off, FF, func)
+     - 0
+     - 0 violations; routing, LVS and DRC pass
+     - 729,329 um of wire; 8,106.1 um2 in 51,617 cells
    * - top-place-trial
      - vbw_top
      - placement on a stand-in slice view
@@ -397,4 +409,5 @@ of the runs that decided something follow the table.
    top-sram-power
    top-eco-1
    top-route-18
+   top-route-19
    bench-mutants-1

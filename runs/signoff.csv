@@ -25,16 +25,16 @@ vbw_top,bench_peak_stamps_per_cycle,0.73
 vbw_top,bench_peak_start_ns,5918.41
 vbw_top,bench_stamp_rate_pct,106.7
 vbw_top,bench_unit_stamps_per_cycle,1.11
-vbw_top,cell_area_um2,8064.75
+vbw_top,cell_area_um2,8106.13
 vbw_top,core_area_um2,129103
 vbw_top,die_area_um2,130755
 vbw_top,excepted_endpoints,53164
 vbw_top,exceptions,18
-vbw_top,hold_slack_ns,0.00516
+vbw_top,hold_slack_ns,-0.008906
 vbw_top,max_delays_ns,2
 vbw_top,period_ns,0.943
-vbw_top,power_mw,58.3942
-vbw_top,setup_slack_ns,0.008897
+vbw_top,power_mw,58.4268
+vbw_top,setup_slack_ns,0.018658
 vbw_top,synth_cells,39404
 vbw_top,timed_endpoints,105550
-vbw_top,wire_length_um,726879
+vbw_top,wire_length_um,729329
